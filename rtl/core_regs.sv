@@ -1,5 +1,6 @@
 // Register file of the compute domain, reached through the bridge.
-// An access is presented for one cycle on creq. A write commits at the edge that samples creq and
+// The bridge sets up the address a cycle ahead of creq, and that cycle registers the decode. An
+// access is then presented for one cycle on creq. A write commits at the edge that samples creq and
 // a read samples its register at that edge into crdata. Shadow coefficient writes are passed to
 // the banks, which own the coefficients, and every bank reads back through the buses.
 `default_nettype none
@@ -54,6 +55,8 @@ module core_regs
   logic [11:0] active_word [WORDS];
   logic [15:0] report_word [12];
 
+  logic [3:0]            space;
+  logic [7:0]            offset;
   logic                  coef_valid;
   logic [INDEX_BITS-1:0] coef_index;
   logic                  write_ctrl;
@@ -79,19 +82,24 @@ module core_regs
     assign report_word[i] = report_bus[i*16 +: 16];
   end
 
+  // Address decode, registered while the address is held ahead of creq
   // Coefficient address, branch in bit 7, tap in bits 6:3, rail in bit 2
-  assign coef_valid = ({28'b0, caddr[6:3]} < TAPS);
-  assign coef_index = INDEX_BITS'(((caddr[7] ? TAPS : 0) + int'(caddr[6:3])) * 2 + int'(caddr[2]));
+  always_ff @(posedge clk) begin
+    space <= caddr[11:8];
+    offset <= caddr[7:0];
+    coef_valid <= ({28'b0, caddr[6:3]} < TAPS);
+    coef_index <= INDEX_BITS'(((caddr[7] ? TAPS : 0) + int'(caddr[6:3])) * 2 + int'(caddr[2]));
+  end
 
   // Write decode
-  assign write_ctrl = creq && cwrite && (caddr == 12'h010);
-  assign write_status = creq && cwrite && (caddr == 12'h014);
-  assign write_act_delay = creq && cwrite && (caddr == 12'h01C);
-  assign write_chain_pos = creq && cwrite && (caddr == 12'h020);
+  assign write_ctrl = creq && cwrite && (space == 4'h0) && (offset == 8'h10);
+  assign write_status = creq && cwrite && (space == 4'h0) && (offset == 8'h14);
+  assign write_act_delay = creq && cwrite && (space == 4'h0) && (offset == 8'h1C);
+  assign write_chain_pos = creq && cwrite && (space == 4'h0) && (offset == 8'h20);
   assign rx_clear = write_status && cwdata[0];
   assign rpt_clear = write_status && cwdata[1];
 
-  assign shadow_we = creq && cwrite && (caddr[11:8] == 4'h1) && coef_valid;
+  assign shadow_we = creq && cwrite && (space == 4'h1) && coef_valid;
   assign shadow_index = coef_index;
   assign shadow_wdata = cwdata[19:0];
 
@@ -173,9 +181,9 @@ module core_regs
   // Read mux
   always_comb begin
     read_value = 32'd0;
-    case (caddr[11:8])
+    case (space)
       4'h0: begin
-        case (caddr[7:0])
+        case (offset)
           8'h10: read_value = {16'd0, pc_step, lms_step, 1'b0, qam_m, 1'b0, act_en, pc_en, lms_en};
           8'h14: read_value = {act_count, 13'd0, act_pending, rpt_flag, rx_flag};
           8'h18: read_value = {16'd0, rx_overruns};
@@ -201,8 +209,8 @@ module core_regs
         end
       end
       4'h4: begin
-        if (caddr[7:2] < 6'd12) begin
-          read_value = {{16{report_word[caddr[5:2]][15]}}, report_word[caddr[5:2]]};
+        if (offset[7:2] < 6'd12) begin
+          read_value = {{16{report_word[offset[5:2]][15]}}, report_word[offset[5:2]]};
         end
       end
       default: read_value = 32'd0;

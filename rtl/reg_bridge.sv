@@ -39,6 +39,7 @@ module reg_bridge (
   logic        request_seen;
   logic        fabric_running;
   logic        start;
+  logic        decode;
   logic        capture;
   logic        acknowledge;
   logic        compute_ready;
@@ -102,15 +103,19 @@ module reg_bridge (
   end
 
   // Compute side handshake
-  assign start = request_seen && fabric_running && !rst && !acknowledge && !creq && !capture;
+  assign start = request_seen && fabric_running && !rst && !acknowledge && !decode && !creq && !capture;
 
+  // The address decode spans every coefficient word of the die, so it gets a cycle of its own
+  // between the copy of the access and creq.
   always_ff @(posedge clk) begin
     if (rst || !fabric_running) begin
+      decode <= 1'b0;
       creq <= 1'b0;
       capture <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      creq <= start;
+      decode <= start;
+      creq <= decode;
       capture <= creq;
       if (capture) begin
         acknowledge <= 1'b1;
