@@ -325,7 +325,8 @@ side of the bridge. The two clocks are asynchronous. Only these signals cross:
 
 The handshake is four-phase: the fabric raises the request with the transfer held, the compute side acts once and
 raises the acknowledge, the fabric completes the transfer and lowers the request, and the compute side lowers the
-acknowledge.
+acknowledge. The compute side copies the transfer at one edge, registers its address decode at the next and acts at
+the third. The decode has a cycle of its own because it reaches every coefficient word of the die.
 
 Clock gating
 ~~~~~~~~~~~~
