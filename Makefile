@@ -6,7 +6,7 @@ KIT ?= $(KITS)
 DESIGN_DIR ?= designs
 THREADS := 4
 
-STAGES := synth floorplan place cts route image ci-flow own-checks
+STAGES := synth floorplan place cts grt route final views image ci-flow own-checks
 
 .PHONY: all $(STAGES) FORCE
 FORCE:
@@ -24,7 +24,7 @@ $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 
 # Whole sign-off of both levels and the own checks; every level must reach its final database and GDS first
 .PHONY: signoff
-signoff: route
+signoff: final
 	status=0; \
 	for kit in $(KITS); do \
 	  signoff run signoff/glendive_$$kit.toml --out build/signoff/glendive_$$kit || status=1; \
@@ -79,7 +79,7 @@ export KIT BUILD_DIR THREADS FLOW_SDC GPL_TIMING_DRIVEN
 $(BUILD_DIR)/kit.mk: flow/$(KIT)/config.mk
 	@mkdir -p $(@D)
 	$(ORFS) -s print-PLATFORM_DIR print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
-	  print-$(SLOW_LIBS_VAR) print-$(FAST_LIBS_VAR) print-TAP_CELL_NAME print-FILL_CELLS print-DONT_USE_CELLS \
+	  print-$(SLOW_LIBS_VAR) print-$(FAST_LIBS_VAR) print-TAP_CELL_NAME print-FILL_CELLS print-DONT_USE_CELLS print-RCX_RULES \
 	  | sed -e 's/^$(SLOW_LIBS_VAR):/SLOW_LIBS:/' -e 's/^$(FAST_LIBS_VAR):/FAST_LIBS:/' \
 	  -e 's/^\([A-Z_]*\): */export KIT_\1 = /' > $@.tmp
 	mv $@.tmp $@
@@ -104,12 +104,33 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 
 synth: $(BUILD_DIR)/synth.v
 
-# Own stages, each a script that saves its database
-LOAD := flow/load.tcl flow/$(KIT)/config.mk $(BUILD_DIR)/kit.mk
+# Own stages, each a script that saves its database. A stage's stamp holds its script, the files it
+# reads and the settings it takes from the configuration, so that a stage is redone only when one
+# of those changes.
+LOAD := flow/load.tcl $(BUILD_DIR)/kit.mk
+
+FLOORPLAN_SETTINGS := DESIGN_NAME CLOCK_GATE_PATTERN CORE_MARGIN CORE_UTILIZATION DIE_ASPECT DIE_COUNTS_BUFFERS \
+	PLACE_SITE REMOVE_ABC_BUFFERS SCAN_TWINS TAP_DISTANCE TRACKS_TCL
+PINS_SETTINGS := CHAIN_PIN_PITCH PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST_EAST
+SCAN_SWAP_SETTINGS := CLOCK_GATE_PATTERN SCAN_ENABLE_PIN SCAN_TWINS
+GRID_SETTINGS :=
+GLOBAL_PLACE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS GPL_TIMING_DRIVEN GUIDED_UNITS PLACE_DENSITY TREE_BUFFER \
+	TREE_FANOUT TREE_THRESHOLD CLOCK_GATE_PATTERN SCAN_CHAINS SCAN_IN_PIN SCAN_OUT_PIN
+PLACE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS
+CTS_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER CTS_ARGS HOLD_MARGIN ROOT_GATE_OFFSET
+GRT_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_RC_LAYER ROUTE_ADJUSTMENTS ROUTE_FILL_CELLS HOLD_MARGIN \
+	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN
+ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS
+FINAL_SETTINGS :=
 
 define stage
-$(BUILD_DIR)/$(1).stamp: FORCE $(foreach item,$(3),$(if $(findstring =,$(item)),,$(item)))
-	@sh flow/stamp.sh $$@ $(2) $(LOAD) $(3)
+$(BUILD_DIR)/$(1).settings: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(foreach name,$($(shell echo $(1) | tr a-z A-Z)_SETTINGS),'$(name)=$($(name))') > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD_DIR)/$(1).stamp: FORCE $(BUILD_DIR)/$(1).settings $(3)
+	@sh flow/stamp.sh $$@ $(2) $(LOAD) $(BUILD_DIR)/$(1).settings $(3)
 
 $(BUILD_DIR)/$(4): $(BUILD_DIR)/$(1).stamp
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
@@ -122,21 +143,52 @@ $(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD_DIR)/synth.v,2_floorpla
 $(eval $(call stage,pins,flow/pins.tcl,$(BUILD_DIR)/2_floorplan.odb,3_pins.odb))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(BUILD_DIR)/3_pins.odb,4_scan.odb))
 $(eval $(call stage,grid,flow/grid_$(KIT).tcl,$(BUILD_DIR)/4_scan.odb,5_grid.odb))
-$(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD_DIR)/5_grid.odb flow/scan_stitch.tcl flow/fanout_tree.tcl $(TIMING) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN),6_global_place.odb))
+$(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD_DIR)/5_grid.odb flow/scan_stitch.tcl flow/fanout_tree.tcl $(TIMING),6_global_place.odb))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD_DIR)/6_global_place.odb flow/report.tcl $(TIMING),place.odb))
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/report.tcl $(TIMING),cts.odb))
-$(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/cts.odb $(TIMING),route.odb))
+$(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/report.tcl $(TIMING),grt.odb))
+$(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb $(TIMING),route.odb))
+$(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/route.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.gds
 ci-flow: $(BUILD_DIR)/6_global_place.odb
 	@grep -h "scan chains\|buffer trees" $(LOG_DIR)/global_place.log
 
+# GDS, streamed from the final DEF by the flow's KLayout script with the kit's cell layouts
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD_DIR)/final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off views: LEF, netlist, constraints by mode, and SPEF and Liberty for each corner, every
+# corner in a session of its own
+VIEWS := $(BUILD_DIR)/views
+VIEW_CORNERS := slow fast
+views: $(VIEWS)/glendive.lef
+
+$(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl $(TIMING)
+	@mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final.gds $(VIEWS)/glendive.gds
+	cp $(BUILD_DIR)/final.v $(VIEWS)/glendive.v
+	for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	mv $(VIEWS)/glendive.lef.new $@
+
 # Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another
 LAYOUT ?= $(BUILD_DIR)/final.odb
-.PHONY: check-clock check-vt check-scan check-power own-checks
+.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan own-checks
 check-clock:
 	KIT=$(KIT) LAYOUT=$(LAYOUT) $(if $(SPEF),SPEF=$(SPEF)) openroad -no_init -exit -threads $(THREADS) scripts/check_clock.tcl
 check-vt:
@@ -145,9 +197,14 @@ check-scan:
 	scripts/scan_shift $(KIT) $(LAYOUT) $(BUILD_DIR)/scan_chains.txt
 check-power:
 	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(SPEF))
+check-reset:
+	scripts/reset_4state $(KIT)
+# The floorplan targets are judged where CI judges them, on the globally placed database
+check-floorplan:
+	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/6_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 own-checks:
 	status=0; \
-	for check in check-clock check-vt check-scan check-power; do \
+	for check in check-clock check-vt check-scan check-power check-reset check-floorplan; do \
 	  $(MAKE) --no-print-directory KIT=$(KIT) LAYOUT=$(LAYOUT) $$check || status=1; \
 	done; \
 	exit $$status

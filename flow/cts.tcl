@@ -1,19 +1,9 @@
 # Clock tree: root gates at the clock entry, a balanced subtree under each, then setup and hold repair
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
 
 # Hold is repaired at the fast corner, so both corners are loaded here
-suppress_message STA 1212
-define_corners slow fast
-foreach lib $::env(KIT_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(KIT_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $build/place.odb
-source $::env(KIT_PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(KIT_DONT_USE_CELLS)
+set corners {slow fast}
+source flow/load.tcl
+read_stage place
 source flow/sdc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

@@ -5,8 +5,24 @@ set_thread_count $::env(THREADS)
 
 # ASAP7's Liberty warns about timing groups on output pins, harmlessly
 suppress_message STA 1212
-foreach lib $::env(KIT_SLOW_LIBS) {
-  read_liberty $lib
+
+# Stages that repair hold set corners to {slow fast} before sourcing this file, and the views
+# of one corner set it to that corner
+if {![info exists corners]} {
+  set corners slow
+}
+if {[llength $corners] == 1} {
+  foreach lib $::env(KIT_[string toupper $corners]_LIBS) {
+    read_liberty $lib
+  }
+} else {
+  define_corners slow fast
+  foreach lib $::env(KIT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(KIT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
 }
 
 proc read_stage {name} {

@@ -1,5 +1,8 @@
 # Slow-corner timing and area of the current stage
-estimate_parasitics -placement
+if {![info exists parasitics]} {
+  set parasitics -placement
+}
+estimate_parasitics $parasitics
 set file $build/reports/${stage}_timing.txt
 
 report_worst_slack -max -digits 3 > $file

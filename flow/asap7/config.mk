@@ -59,10 +59,15 @@ export GUIDED_UNITS =
 # Clock tree
 export ROOT_GATE_OFFSET = 2.0
 export CLOCK_RC_LAYER = M5
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+# The tree is built of SLVT buffers to keep the insertion delay under 350 ps at SS with margin
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
+                  -sink_clustering_enable
 export HOLD_MARGIN = 5
 
 # Routing
+export GRT_REPAIR_SETUP = 1
+export SETUP_MARGIN = 3
+export ANTENNA_MARGIN = 0
 export ROUTE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
