@@ -6,7 +6,7 @@ KIT ?= $(KITS)
 DESIGN_DIR ?= designs
 THREADS := 4
 
-STAGES := synth floorplan place cts grt route final views image ci-flow own-checks
+STAGES := synth floorplan place cts grt route eco final views image ci-flow own-checks
 
 .PHONY: all $(STAGES) FORCE
 FORCE:
@@ -24,7 +24,7 @@ $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 
 # Whole sign-off of both levels and the own checks; every level must reach its final database and GDS first
 .PHONY: signoff
-signoff: final
+signoff: views
 	status=0; \
 	for kit in $(KITS); do \
 	  signoff run signoff/glendive_$$kit.toml --out build/signoff/glendive_$$kit || status=1; \
@@ -39,7 +39,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-flow > build/ci/flow.log 2>&1 & flow=$$!; \
 	status=0; \
 	for kit in $(KITS); do \
-	  signoff run signoff/glendive_$$kit.toml --only lock,design,bench,mutants --out build/ci/$$kit || status=1; \
+	  signoff run signoff/glendive_$$kit.toml --only lock,design,bench,coverage,mutants --out build/ci/$$kit || status=1; \
 	done; \
 	wait $$flow || { tail -40 build/ci/flow.log; status=1; }; \
 	exit $$status
@@ -121,6 +121,7 @@ CTS_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER CTS
 GRT_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_RC_LAYER ROUTE_ADJUSTMENTS ROUTE_FILL_CELLS HOLD_MARGIN \
 	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN
 ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS
+ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN
 FINAL_SETTINGS :=
 
 define stage
@@ -148,13 +149,15 @@ $(eval $(call stage,place,flow/place.tcl,$(BUILD_DIR)/6_global_place.odb flow/re
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/report.tcl $(TIMING),cts.odb))
 $(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/report.tcl $(TIMING),grt.odb))
 $(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb $(TIMING),route.odb))
-$(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/route.odb,final.odb))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(TIMING),eco.odb))
+$(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.gds
 ci-flow: $(BUILD_DIR)/6_global_place.odb
 	@grep -h "scan chains\|buffer trees" $(LOG_DIR)/global_place.log
@@ -188,6 +191,7 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl 
 
 # Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another
 LAYOUT ?= $(BUILD_DIR)/final.odb
+SPEF ?= $(BUILD_DIR)/views/glendive.spef
 .PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan own-checks
 check-clock:
 	KIT=$(KIT) LAYOUT=$(LAYOUT) $(if $(SPEF),SPEF=$(SPEF)) openroad -no_init -exit -threads $(THREADS) scripts/check_clock.tcl
@@ -205,7 +209,7 @@ check-floorplan:
 own-checks:
 	status=0; \
 	for check in check-clock check-vt check-scan check-power check-reset check-floorplan; do \
-	  $(MAKE) --no-print-directory KIT=$(KIT) LAYOUT=$(LAYOUT) $$check || status=1; \
+	  $(MAKE) --no-print-directory KIT=$(KIT) LAYOUT=$(LAYOUT) SPEF=$(SPEF) $$check || status=1; \
 	done; \
 	exit $$status
 
