@@ -1,11 +1,10 @@
-// Idle stimulus of glendive for the power ratio: reset, configuration, then the clocks alone
+// Idle stimulus of glendive for the power ratio: reset, configuration, then the clocks alone (Verilator only)
 `timescale 1ns/1ps
 
 module power_idle;
   real clk_ns = 1.0;
   real hclk_ns = 2.5;
   int idle_cycles = 4000;
-  string dump = "idle.saif";
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -48,7 +47,6 @@ module power_idle;
     void'($value$plusargs("period_ns=%f", clk_ns));
     void'($value$plusargs("hclk_ns=%f", hclk_ns));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
-    void'($value$plusargs("dump=%s", dump));
     fork
       forever #(clk_ns / 2.0) clk = ~clk;
       begin
@@ -76,7 +74,10 @@ module power_idle;
     error = hresp;
   endtask
 
-  // Reset, configuration, drain, then the idle window
+  initial $display("POWER SCOPE %m.dut");
+
+  // Reset, configuration, drain, then the idle window. The toggle counts start from zero at the window, and the
+  // simulator writes them out at $finish.
   logic [31:0] value;
   logic error;
   bit recording = 1'b0;
@@ -99,10 +100,8 @@ module power_idle;
     if (error || value !== 32'h0000_0060) $fatal(1, "CTRL reads %h after configuration", value);
 
     repeat (200) @(posedge clk);
-    $display("POWER SCOPE %m");
     $display("POWER WINDOW %0.3f ns", $realtime);
-    $dumpfile(dump);
-    $dumpvars(0, dut);
+    $c("Verilated::threadContextp()->coveragep()->zero();");
     recording = 1'b1;
     repeat (idle_cycles) @(posedge clk);
     #(clk_ns / 4.0);
