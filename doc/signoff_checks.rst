@@ -83,29 +83,31 @@ symbol offered to the end of the run. The testbench writes no file itself, so bo
 wrappers.
 
 The script writes the netlist of the database, builds cell models from the kit's Liberty with yosys (the clock
-gates' latch models are written by ``scan_shift``, since yosys leaves them out) and simulates both wrappers with
-Verilator, each writing a SAIF file for the ``glendive`` instance. Verilator gives a SAIF file's duration from time
-zero even when the dump starts later, so the script cuts the duration and the time at each level to the recorded
-window. Flat instance names that hold a slash (``u_comb/total_q[8]$_DFF_P_``) are split into nested instances,
-since ``read_saif`` takes the slash as the divider and rejects it inside a name. OpenROAD then reads the database at the typical corner, with the ports' drivers and loads from
-``constraints/KIT.tcl`` but no clocks, reads each activity file with ``read_saif`` and runs ``report_power``. The
-clocks are left out because the timer would otherwise run every clock pin at the clock's rate and hide what the
-gates save. At least 95% of the pins must be annotated from the simulation. The script prints both powers, the
-ratio and each run's clock share.
+gates' latch models are written by ``scan_shift``, since yosys leaves them out) and builds both wrappers with
+Verilator's toggle coverage on the netlist alone. Each wrapper zeroes the counts when it opens its window and
+Verilator writes them at ``$finish``. Tracing is not used, because Verilator stops on a traced gate netlist under
+this testbench's forked processes (first ``V3Localize``, then a segmentation fault). Each net's rises and falls
+over the window give its toggle rate, which is set on every pin of the net with ``set_power_activity -density``.
+OpenROAD then reads the database at the typical corner with the ports' drivers and loads from
+``constraints/KIT.tcl`` but no clocks, and runs ``report_power``. The clocks are left out because the timer would
+otherwise run every clock pin at the clock's rate and hide what the gates save. At least 95% of the netlist's pins
+must be annotated from the simulation, counted by the script itself, and the workload run must end in ``BENCH
+PASS``.
 
 ::
 
-    scripts/check_power_ratio asap7 build/asap7/final.odb [--spef build/signoff/glendive_asap7/parasitics/TT.spef]
+    scripts/check_power_ratio asap7 build/asap7/final.odb [--spef build/asap7/views/glendive.spef]
+
+Toggle counts give no time at each level, so every pin is taken at a duty of one half. That moves only
+state-dependent leakage and internal power. The simulation has no delays, so glitch power is left out. Outputs
+left open (mostly the clock tree's dummy loads) take the activity that OpenSTA propagates.
 
 The bad input is ``tests/cases/check_power_ratio/busy_idle.sv``, an idle stimulus that streams symbols with LMS
-and the postcursor estimator on, given to the script with ``--idle``.
-
-The check has not given a figure yet, and its bad input has not been run. With tracing on (SAIF or VCD),
-Verilator 5.046 stops on the gate netlist with an internal error (``V3Localize``, "AstVarRef not under function") at the first
-``forever`` clock loop of either wrapper or the testbench, and the script fails at that step. The same wrappers
-build with tracing on the RTL, and the testbench's workload passes on the netlist without tracing. Turning tracing
-off for the testbench's file avoids the error but leaves the netlist untraced as well. The rest of the chain (the
-window, the nested instance names and the annotation counts) was tried only on small hand-written SAIF files.
+and the postcursor estimator on, given to the script with ``--idle``. On the ASAP7 clock-tree database it failed
+with ``FAIL  idle power 17.54 mW is 82.84% of the workload's 21.17 mW, at most 15%``. On the clock-tree
+databases of both levels, with placement estimates and before the register interface's decode cycle was added,
+the check passed at 8.59% on ASAP7 (1.819 of 21.17 mW) and 13.34% on IHP (9.639 of 72.26 mW). Each level takes
+10 to 15 minutes, most of it in the two Verilator builds.
 
 SLVT share (check_vt.tcl)
 -------------------------
