@@ -121,7 +121,8 @@ CTS_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER CTS
 GRT_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_RC_LAYER ROUTE_ADJUSTMENTS ROUTE_FILL_CELLS HOLD_MARGIN \
 	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN
 ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS
-ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN
+ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN RESET_DELAY_CHAIN RESET_PIN ROUTE_FILL_CELLS
+EXTRACT_SETTINGS :=
 FINAL_SETTINGS :=
 
 define stage
@@ -149,7 +150,8 @@ $(eval $(call stage,place,flow/place.tcl,$(BUILD_DIR)/6_global_place.odb flow/re
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/report.tcl $(TIMING),cts.odb))
 $(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/report.tcl $(TIMING),grt.odb))
 $(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb $(TIMING),route.odb))
-$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(TIMING),eco.odb))
+$(eval $(call stage,extract,flow/extract.tcl,$(BUILD_DIR)/route.odb,route.spef))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(TIMING),eco.odb))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb

@@ -1,6 +1,6 @@
 # Final database, DEF for the GDS, and the netlist with and without supplies
 source flow/load.tcl
-read_stage route
+read_stage eco
 
 global_connect
 check_placement -verbose

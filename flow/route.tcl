@@ -1,5 +1,6 @@
 # Detailed route, then antenna repair on the routed wires until none is left or three rounds have run
 source flow/load.tcl
+set_thread_count $::env(ROUTE_THREADS)
 read_stage grt
 set ::clock_tree_built 1
 source flow/sdc.tcl

@@ -11,9 +11,12 @@ set_propagated_clock [all_clocks]
 # taken as ideal at the pins instead
 set_input_transition 0 [get_ports {clk hclk}]
 
+# The extracted parasitics reach the timer only through a SPEF
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+write_spef $views/glendive_$corners.spef
+read_spef $views/glendive_$corners.spef
 if {$corners eq "slow"} {
-  write_spef $views/glendive.spef
+  file copy -force $views/glendive_$corners.spef $views/glendive.spef
   write_abstract_lef -bloat_occupied_layers $views/glendive.lef.new
 }
 

@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains after global placement"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite's htrans[0] only tells SEQ from NONSEQ, and the slave treats both alike"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

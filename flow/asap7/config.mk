@@ -65,9 +65,19 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_
 export HOLD_MARGIN = 5
 
 # Routing
+# Detailed routing runs on more threads than the other stages; a fixed count keeps runs repeatable
+export ROUTE_THREADS = 8
 export GRT_REPAIR_SETUP = 1
 export SETUP_MARGIN = 3
 export ANTENNA_MARGIN = 0
 export ROUTE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+
+# ECO
+# SLVT cells with slack to spare return to LVT, down to a point under the specification's 25%
+export SLVT_TARGET = 24.0
+export VT_SWAP_MARGIN = 5
+# Shift-mode removal at the reset synchronizer misses by 44 ps at SS, so its reset pins get six buffers
+export RESET_DELAY_CHAIN = BUFx2_ASAP7_75t_R 6
+export RESET_PIN = RESETN

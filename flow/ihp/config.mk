@@ -56,8 +56,17 @@ export CTS_ARGS = -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf 
 export HOLD_MARGIN = 0.05
 
 # Routing
+# Detailed routing runs on more threads than the other stages; a fixed count keeps runs repeatable
+export ROUTE_THREADS = 4
 export GRT_REPAIR_SETUP = 0
 export SETUP_MARGIN = 0.05
 export ANTENNA_MARGIN = 20
 export ROUTE_FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
+
+# ECO
+# One threshold-voltage flavour, so no swap
+export SLVT_TARGET =
+export VT_SWAP_MARGIN = 0
+export RESET_DELAY_CHAIN =
+export RESET_PIN = RESET_B
