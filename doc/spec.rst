@@ -390,6 +390,13 @@ and chain 7 the fabric domain, so no chain crosses clocks. In shift mode both cl
 the flow stitches the chains by placement after global placement. On ASAP7 the scan flop has only an inverted output,
 so a chain may invert its data.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 661b77a, the last change being the register interface's decode cycle. The testbench,
+model, constraints and flow may still change. A later change to ``rtl/`` needs a reason from a report, a review or
+a failing test, and is listed in this section with that reason.
+
 Sizes and margins
 -----------------
 
