@@ -215,10 +215,13 @@ own-checks:
 	done; \
 	exit $$status
 
-# Placed layout picture for the run records
-image: runs/glendive_$(KIT)_placed.png
+# Layout pictures for the run records, placed and final
+image: runs/glendive_$(KIT)_placed.png runs/glendive_$(KIT)_final.png
 
 runs/glendive_$(KIT)_placed.png: $(BUILD_DIR)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE=$@ $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 < /dev/null
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=place $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 < /dev/null
+
+runs/glendive_$(KIT)_final.png: $(BUILD_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=final $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1 < /dev/null
 
 endif

@@ -57,7 +57,7 @@ export HOLD_MARGIN = 0.05
 
 # Routing
 # Detailed routing runs on more threads than the other stages; a fixed count keeps runs repeatable
-export ROUTE_THREADS = 4
+export ROUTE_THREADS = 8
 export GRT_REPAIR_SETUP = 0
 export SETUP_MARGIN = 0.05
 export ANTENNA_MARGIN = 20
