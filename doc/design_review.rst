@@ -70,7 +70,8 @@ First review
      - serious
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the sign-off mode SDCs set case analysis. Chains
        are ordered within a gate subtree where possible.
-     - sign-off timing, hold in ``shift`` at the fast corner (not run yet)
+     - sign-off timing, hold in ``shift`` at the fast corner: +0.4 ps on ASAP7 and +0.0066 ns on IHP, both passing
+       (``runs/asap7_signoff.rst``, ``runs/ihp_signoff.rst``)
    * - 9
      - On ASAP7, M8 runs parallel to M6 and M9 parallel to M5, so a mesh on M8 and M9 reaches the lower straps only
        through via stacks with landings on M7, which the plan had left empty.
@@ -83,14 +84,14 @@ First review
        flops at 0.36 um2 and 0.09 um2 for each other cell fill 81% of the ASAP7 outline.
      - serious
      - Outlines of about 134 x 67 um and 1,230 x 615 um, sized again from the first synthesis with scan flops.
-     - area after the scan swap, and the floorplan check in CI (utilization 55.9% on ASAP7, open)
+     - area after the scan swap, and the floorplan check in CI (59.6% on ASAP7 and 58.8% on IHP, passing)
    * - 11
      - Sign-off holds port registers within 50 ps (ASAP7) or 300 ps (IHP) of the mean clock arrival. With the input stage
        ungated at the clock entry and the outputs behind a root gate, 80 ps of skew put the input stage 65 ps early.
      - serious
      - Port registers hang on ungated leaves balanced with the gated ones, within 40 ps or 250 ps of the mean.
-     - port skew in sign-off timing at every corner after the clock tree (not run yet). ``scripts/check_clock.tcl``
-       gives 9.9 ps and 108 ps at the slow corner with estimated wires
+     - port skew in sign-off timing at every corner, passing on both levels (13.5 ps on ASAP7).
+       ``scripts/check_clock.tcl`` on the final layouts gives 8.8 ps and 0.142 ns at the slow corner
    * - 12
      - With 35% input and output delays, each side of an abutted chain path may take 65% of the period, so a pair that
        passes alone can fail together.
@@ -163,7 +164,7 @@ cancellation window and the chain's insertion rule.
      - serious
      - None needed in the design. Port budgets count from the mean clock arrival at the registers (the sign-off
        command's ``at_mean_arrival``), so the insertion delay is not part of them. The specification now says so.
-     - sign-off timing of the chain ports at every corner (not run yet)
+     - sign-off timing of the chain ports at every corner, passing on both levels
    * - 18
      - The far end cannot tell which boundary a tag names after a compute reset (the count restarts) or after strobes
        ignored with ``ACT_EN`` at 0, so the two ends can stay a frame apart.

@@ -181,7 +181,59 @@ ones at 8 and 4. The records named in the last column say what each run decided.
      - 0 (10 antenna nets)
      - 630,442 um2
      - ``ihp_route_signoff.rst``
+   * - frozen RTL, global route with repair
+     - asap7
+     - global route
+     - +6.2 ps
+     - 0
+     - +5.0 ps
+     - 0
+     -
+     -
+     - ``asap7_signoff.rst``
+   * - frozen RTL, first whole sign-off run
+     - asap7
+     - GDS
+     - +12.1 ps
+     - 0
+     - -44.2 ps (removal, shift)
+     - 0
+     - 21,645 router markers, 12,767 deck markers
+     - 6,640 um2
+     - ``asap7_signoff.rst``
+   * - ECO, second whole sign-off run
+     - asap7
+     - GDS, SIGNOFF PASS
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``asap7_signoff.rst``
+   * - frozen RTL, global route with hold repair only
+     - ihp
+     - global route
+     - -0.577 ns
+     - -45.8 ns
+     - +0.051 ns
+     - 0
+     -
+     -
+     - ``ihp_signoff.rst``
+   * - frozen RTL, whole sign-off run
+     - ihp
+     - GDS, slack fails
+     - -0.867 ns
+     - -10.9 ns
+     - +0.0066 ns
+     - 0
+     - 0
+     - 633,921 um2
+     - ``ihp_signoff.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
-``glendive_ihp_placed.png``.
+``glendive_ihp_placed.png``. The final layouts with their wires are ``glendive_asap7_final.png`` and
+``glendive_ihp_final.png``. From the frozen RTL on, slack is from the sign-off command's extraction once a run
+reaches GDS.

@@ -46,7 +46,8 @@ Whole sign-off run
 
    signoff run signoff/glendive_ihp.toml --record --out build/signoff/glendive_ihp
 
-Every check passed but ``slack``::
+The run ended ``SIGNOFF FAIL glendive_ihp (not signed off): 27 passed; failed: slack``. Every check passed but
+``slack``::
 
    FAIL  slack        38 of 39 items passed
          fail setup/func/slow_1p08V_125C: -0.86667 ns (at least 0), u_regs/shadow_index[2]$_DFF_P_/Q to
@@ -108,8 +109,12 @@ Other figures of the run:
      - +1.195 ns and +1.483 ns, ``rpt_in_data[15]`` to ``u_frame/in_data[15]``
    * - setup slack, shift, slow corner
      - +4.592 ns
-   * - antenna, routing, LVS, IR
-     - pass
+   * - antenna, routing, DRC (main and extra rules), LVS
+     - pass (the deck took 33 minutes)
+   * - workload power at the typical corner, static IR drop
+     - 70.44 mW, 0.09%
+   * - die, placed cells, cell area
+     - 1428.84 x 714.42 um, 40,274 cells, 633,921 um2 (64.1% of the core)
    * - insertion delay, skew and port offset at the slow corner (``check_clock``)
      - 1.938 ns, 0.312 ns, 0.142 ns
    * - idle over workload power (``check_power_ratio``)

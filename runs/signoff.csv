@@ -1,0 +1,31 @@
+name,figure,value
+glendive_asap7,bench_symbol_cycles,4
+glendive_asap7,cell_area_um2,6640.32
+glendive_asap7,core_area_um2,10786.3
+glendive_asap7,die_area_um2,11268
+glendive_asap7,excepted_endpoints,334
+glendive_asap7,exceptions,16
+glendive_asap7,hold_slack_ns,0.000407
+glendive_asap7,max_delays_ns,8.25
+glendive_asap7,period_ns,1
+glendive_asap7,power_mw,20.6187
+glendive_asap7,setup_slack_ns,0.011812
+glendive_asap7,synth_cells,50613
+glendive_asap7,throughput_mbaud,250
+glendive_asap7,timed_endpoints,22141
+glendive_asap7,wire_length_um,217085
+glendive_ihp,bench_symbol_cycles,4
+glendive_ihp,cell_area_um2,633921
+glendive_ihp,core_area_um2,988530
+glendive_ihp,die_area_um2,1.02079e+06
+glendive_ihp,excepted_endpoints,334
+glendive_ihp,exceptions,16
+glendive_ihp,hold_slack_ns,0.006598
+glendive_ihp,max_delays_ns,44.072
+glendive_ihp,period_ns,6.024
+glendive_ihp,power_mw,70.4412
+glendive_ihp,setup_slack_ns,-0.866673
+glendive_ihp,synth_cells,37170
+glendive_ihp,throughput_mbaud,41.5007
+glendive_ihp,timed_endpoints,17221
+glendive_ihp,wire_length_um,1.58775e+06
