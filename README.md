@@ -41,8 +41,9 @@ uncertainty, and parasitics are extracted from the final layout.
 | line and branch coverage | 90% | 99.9%, 97.6% | 90% | 99.9%, 97.6% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 18 |
 
-Hold on IHP is the sign-off command's worst over both modes and every corner. The clock rows are the project's own measure over every register of `clk` at each corner, on the final database
-with the extracted SPEF. The sign-off command's own clock figures (latency 254 ps, skew 25.4 ps, port skew
+Hold on IHP is the sign-off command's worst over both modes and every corner. The clock rows are the project's
+own measure over every register of `clk` at each corner, on the final database with the extracted SPEF. No SDC
+sets a transition limit on clock paths, so the own clock-slew measure does not apply. The sign-off command's own clock figures (latency 254 ps, skew 25.4 ps, port skew
 13.5 ps on ASAP7) pass its checks too.
 
 ## What is closed and what is open
@@ -54,7 +55,8 @@ Closed:
   four-state reset, floorplan, idle power).
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
   661b77a), the testbench (ten runs), coverage and mutants on both levels.
-* `make ci` passed in a fresh clone with an empty HOME in 30 minutes, on a machine busy with two other runs.
+* `make ci` passed in a fresh clone with an empty HOME on commit 075ec17, in 30 minutes on a machine busy with
+  two other runs.
 
 Open:
 
@@ -62,8 +64,10 @@ Open:
   by 0.867 ns on 70 endpoints (register read data, postcursor rounding, LMS coefficient select), each behind a
   select net that placement buffered with `sg13g2_buf_1` trees. The flow repairs no setup at global route on IHP,
   whose parasitics there were in fact the closest to sign-off's. The miss stands in `signoff/pending`. The fix
-  needs the level placed and routed again, and a sizing ECO on the routed database stopped in global routing
-  (`runs/ihp_signoff.rst`). The IHP own checks all pass.
+  needs the level routed again from the clock-tree database with setup repaired at global route. A sizing ECO
+  on the routed database stopped in global routing (`runs/ihp_signoff.rst`). The IHP own checks all pass.
+* `make signoff` has not run from a clean checkout in one go. Each level was built with the same make targets,
+  stage by stage, and the sign-off command and own checks were then run on the result.
 * The IHP grid has no Metal5 straps, because `pdngen` stops with PDN-0179 when they are added. Its static drop is
   0.09% without them.
 * Flat timing of two abutted instances through the chain ports has not been run, and neither has the comparison
