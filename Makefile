@@ -119,12 +119,12 @@ GLOBAL_PLACE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS GPL_TIMING_DRIVEN GUIDED_UNI
 PLACE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS REPAIR_DONT_USE ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE
 CTS_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER CTS_ARGS HOLD_MARGIN ROOT_GATE_OFFSET \
 	REPAIR_DONT_USE CTS_SETUP_MARGIN REPAIR_SETUP_ARGS ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE REMOVE_BUFFER_CHAINS \
-	EARLY_CLOCK_REGISTERS EARLY_CLOCK_PIN EARLY_CLOCK_LEVELS EARLY_CLOCK_BUFFER
+	EARLY_CLOCK_REGISTERS EARLY_CLOCK_PIN EARLY_CLOCK_LEVELS EARLY_CLOCK_BUFFER RESET_DELAY_CHAIN RESET_DELAY_STAGE RESET_PIN
 GRT_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_RC_LAYER ROUTE_ADJUSTMENTS ROUTE_FILL_CELLS HOLD_MARGIN \
 	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN REPAIR_DONT_USE REPAIR_SETUP_ARGS \
 	ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE
 ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS
-ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN RESET_DELAY_CHAIN RESET_PIN ROUTE_FILL_CELLS
+ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN RESET_DELAY_CHAIN RESET_DELAY_STAGE RESET_PIN ROUTE_FILL_CELLS
 EXTRACT_SETTINGS :=
 FINAL_SETTINGS :=
 
@@ -150,11 +150,11 @@ $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(BUILD_DIR)/3_pins.odb,4_scan.
 $(eval $(call stage,grid,flow/grid_$(KIT).tcl,$(BUILD_DIR)/4_scan.odb,5_grid.odb))
 $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD_DIR)/5_grid.odb flow/scan_stitch.tcl flow/fanout_tree.tcl $(TIMING),6_global_place.odb))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD_DIR)/6_global_place.odb flow/repair_setup.tcl flow/report.tcl $(TIMING),place.odb))
-$(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/repair_setup.tcl flow/early_clock.tcl flow/report.tcl $(TIMING),cts.odb))
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/repair_setup.tcl flow/early_clock.tcl flow/reset_delay.tcl flow/report.tcl $(TIMING),cts.odb))
 $(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/repair_setup.tcl flow/report.tcl $(TIMING),grt.odb))
 $(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb $(TIMING),route.odb))
 $(eval $(call stage,extract,flow/extract.tcl,$(BUILD_DIR)/route.odb,route.spef))
-$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(TIMING),eco.odb))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/reset_delay.tcl $(TIMING),eco.odb))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb

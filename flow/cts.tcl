@@ -55,6 +55,12 @@ if {$::env(REMOVE_BUFFER_CHAINS) && [remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffering -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 }
+# The reset synchronizer's delay chain, where RESET_DELAY_STAGE puts it here, goes in ahead of global
+# route, so that the antenna repair there sees its nets
+source flow/reset_delay.tcl
+if {$::env(RESET_DELAY_CHAIN) ne "" && $::env(RESET_DELAY_STAGE) eq "cts"} {
+  insert_reset_delay reset_delay
+}
 detailed_placement
 check_placement -verbose
 

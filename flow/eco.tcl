@@ -95,33 +95,12 @@ if {$::env(SLVT_TARGET) ne ""} {
   puts "SLVT cells swapped to LVT: $swapped"
 }
 
-# Removal at the reset synchronizer in shift mode. There rst_n is timed from the clock's mean arrival, and the
-# synchronizer hangs on a late leaf of the tree, so its reset pins get a chain of delay buffers. The flow's
-# constraints leave rst_n's hold untimed, as the functional mode does, so no earlier stage repairs this.
-if {$::env(RESET_DELAY_CHAIN) ne ""} {
-  lassign $::env(RESET_DELAY_CHAIN) buffer_cell count
-  set loads {}
-  foreach inst [$block getInsts] {
-    if {[string match u_rst_sync/* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] eq $::env(RESET_PIN)} {
-          lappend loads [get_pins [$inst getName]/$::env(RESET_PIN)]
-          set location [$inst getLocation]
-          set old_net [$iterm getNet]
-        }
-      }
-    }
-  }
-  if {[llength $loads] == 0} {
-    error "no reset pin $::env(RESET_PIN) on u_rst_sync"
-  }
-
+# The reset synchronizer's delay chain, where RESET_DELAY_STAGE puts it here, is routed incrementally
+source flow/reset_delay.tcl
+if {$::env(RESET_DELAY_CHAIN) ne "" && $::env(RESET_DELAY_STAGE) eq "eco"} {
   remove_fillers
   global_route -start_incremental
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
-      -buffer_name eco_reset_delay_$index -net_name eco_reset_delay_$index
-  }
+  set old_net [insert_reset_delay eco_reset_delay]
   detailed_placement
   odb::dbWire_destroy [$old_net getWire]
   global_route -end_incremental

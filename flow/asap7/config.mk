@@ -94,4 +94,5 @@ export SLVT_TARGET = 24.0
 export VT_SWAP_MARGIN = 5
 # Shift-mode removal at the reset synchronizer misses by 44 ps at SS, so its reset pins get six buffers
 export RESET_DELAY_CHAIN = BUFx2_ASAP7_75t_R 6
+export RESET_DELAY_STAGE = eco
 export RESET_PIN = RESETN

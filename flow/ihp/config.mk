@@ -68,8 +68,9 @@ export ESTIMATE_VIA_RESISTANCE = 0.020
 export REMOVE_BUFFER_CHAINS = 1
 # The postcursor's tap select and rounding steps launch every path that repair cannot close (the
 # rounding of all six taps): they take their clock four buffers up the gated tree, which keeps the
-# spread of arrivals under 0.6 ns (five buffers up made it 0.626 ns at the slow corner)
-export EARLY_CLOCK_REGISTERS = u_pc/stage[4] u_pc/step_a u_pc/step_b
+# spread of arrivals under 0.6 ns (five buffers up made it 0.626 ns at the slow corner). The LMS
+# coefficient select (update) launched the third pass's only setup miss, -0.090 ns at sign-off's slow corner
+export EARLY_CLOCK_REGISTERS = u_pc/stage[4] u_pc/step_a u_pc/step_b u_lms/update
 export EARLY_CLOCK_PIN = CLK
 export EARLY_CLOCK_LEVELS = 4
 export EARLY_CLOCK_BUFFER = sg13g2_buf_4
@@ -87,6 +88,9 @@ export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
 # One threshold-voltage flavour, so no swap
 export SLVT_TARGET =
 export VT_SWAP_MARGIN = 0
-# Removal at the reset synchronizer in shift mode at the fast corner missed by 10.5 ps (second pass)
+# Removal at the reset synchronizer in shift mode at the fast corner missed by 10.5 ps (second pass).
+# The chain goes in at the clock-tree stage, ahead of the antenna repair at global route: put in by the
+# ECO stage, its input net missed the antenna ratio (437.6 against 200, third pass)
 export RESET_DELAY_CHAIN = sg13g2_buf_2 3
+export RESET_DELAY_STAGE = cts
 export RESET_PIN = RESET_B
