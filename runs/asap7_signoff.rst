@@ -136,3 +136,42 @@ and extraction takes most of it back. A chip that abuts two instances loses a fe
 which has not been run.
 
 The layout picture is ``glendive_asap7_final.png``.
+
+Reset chain beside the synchronizer (commit 772ef82)
+----------------------------------------------------
+
+The ECO stage passed the synchronizer's location to ``insert_buffer`` in database units, which the command
+reads as microns. The six ``BUFx2_ASAP7_75t_R`` of the reset delay chain were therefore placed in the die's
+north-east corner, at about (148.1, 73.4) um, and ``rst_n`` crossed the die twice to reach
+``u_rst_sync`` at (1.3, 38.2) um. About 0.1 ns of the chain's delay at FF came from that wire.
+``flow/reset_delay.tcl`` now takes the mean location of the reset pins in microns, and the ECO stage calls it.
+The placement, clock-tree and global-route databases were rebuilt byte for byte, and only the ECO stage ran
+again.
+
+Whole run, ``signoff run signoff/glendive_asap7.toml --record --out build/signoff/glendive_asap7``:
+``SIGNOFF PASS glendive_asap7: 27 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chain in the corner (075ec17)
+     - chain beside the synchronizer (772ef82)
+   * - removal, shift, FF
+     - +134.5 ps
+     - +33.4 ps
+   * - removal, shift, SS
+     - +282.3 ps
+     - +89.3 ps
+   * - setup, func, SS
+     - +11.8 ps
+     - +11.8 ps (11.755 ps)
+   * - hold, worst
+     - +0.41 ps
+     - +0.41 ps
+   * - power
+     - 20.619 mW
+     - 20.619 mW
+   * - signal wire
+     - 217,085 um
+     - 216,732 um

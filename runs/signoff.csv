@@ -5,15 +5,15 @@ glendive_asap7,core_area_um2,10786.3
 glendive_asap7,die_area_um2,11268
 glendive_asap7,excepted_endpoints,334
 glendive_asap7,exceptions,16
-glendive_asap7,hold_slack_ns,0.000407
+glendive_asap7,hold_slack_ns,0.00041
 glendive_asap7,max_delays_ns,8.25
 glendive_asap7,period_ns,1
-glendive_asap7,power_mw,20.6187
-glendive_asap7,setup_slack_ns,0.011812
+glendive_asap7,power_mw,20.6186
+glendive_asap7,setup_slack_ns,0.011755
 glendive_asap7,synth_cells,50613
 glendive_asap7,throughput_mbaud,250
 glendive_asap7,timed_endpoints,22141
-glendive_asap7,wire_length_um,217085
+glendive_asap7,wire_length_um,216732
 glendive_ihp,bench_symbol_cycles,4
 glendive_ihp,cell_area_um2,636002
 glendive_ihp,core_area_um2,988530
