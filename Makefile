@@ -86,6 +86,14 @@ $(BUILD_DIR)/kit.mk: flow/$(KIT)/config.mk
 
 include $(BUILD_DIR)/kit.mk
 
+# Typical Liberty of the kit, listed apart from kit.mk so that no stage reads it
+TYP_LIBS_VAR = $(if $(filter asap7,$(KIT)),TC_NLDM_LIB_FILES,TYP_LIB_FILES)
+$(BUILD_DIR)/kit_typ.libs: flow/$(KIT)/config.mk
+	@mkdir -p $(@D)
+	$(ORFS) -s print-$(TYP_LIBS_VAR) | sed -n 's/^$(TYP_LIBS_VAR): *//p' > $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
+
 # Synthesis through ORFS, redone when the RTL or a synthesis setting changes
 SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS \
 	SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ABC_CLOCK_PERIOD_IN_PS LIB_FILES SYNTH_DONT_USE
@@ -124,7 +132,8 @@ GRT_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_RC_LAYER ROUTE_ADJUSTMENTS ROUT
 	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN REPAIR_DONT_USE REPAIR_SETUP_ARGS \
 	ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE
 ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS
-ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN RESET_DELAY_CHAIN RESET_DELAY_STAGE RESET_PIN ROUTE_FILL_CELLS
+ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN RESET_DELAY_CHAIN RESET_DELAY_STAGE RESET_PIN ROUTE_FILL_CELLS \
+	ECO_SETUP_MARGIN ESTIMATE_CAP_SCALE HOLD_MARGIN REPAIR_DONT_USE ROUTE_THREADS
 EXTRACT_SETTINGS :=
 FINAL_SETTINGS :=
 
@@ -154,7 +163,7 @@ $(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/repair_setup.tc
 $(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/repair_setup.tcl flow/report.tcl $(TIMING),grt.odb))
 $(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb $(TIMING),route.odb))
 $(eval $(call stage,extract,flow/extract.tcl,$(BUILD_DIR)/route.odb,route.spef))
-$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/reset_delay.tcl $(TIMING),eco.odb))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/reset_delay.tcl flow/eco_size.tcl $(TIMING),eco.odb))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb
@@ -177,14 +186,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 # Hand-off views: LEF, netlist, constraints by mode, and SPEF and Liberty for each corner, every
 # corner in a session of its own
 VIEWS := $(BUILD_DIR)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
 views: $(VIEWS)/glendive.lef
 
-$(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl $(TIMING)
+$(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/views.tcl flow/views_model.tcl \
+		flow/views_sdc.tcl $(TIMING)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	  CORNER=$$corner KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" $(OPENROAD) flow/views.tcl \
+	    > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD_DIR)/final.gds $(VIEWS)/glendive.gds
 	cp $(BUILD_DIR)/final.v $(VIEWS)/glendive.v
@@ -197,7 +207,7 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl 
 # Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another
 LAYOUT ?= $(BUILD_DIR)/final.odb
 SPEF ?= $(BUILD_DIR)/views/glendive.spef
-.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan own-checks
+.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty own-checks
 check-clock:
 	KIT=$(KIT) LAYOUT=$(LAYOUT) $(if $(SPEF),SPEF=$(SPEF)) openroad -no_init -exit -threads $(THREADS) scripts/check_clock.tcl
 check-vt:
@@ -208,12 +218,20 @@ check-power:
 	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(SPEF))
 check-reset:
 	scripts/reset_4state $(KIT)
+# Liberty views against the block's own boundary timing, at every view corner
+check-liberty: $(BUILD_DIR)/kit_typ.libs
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" scripts/check_liberty $(KIT) $$corner --build $(BUILD_DIR) \
+	    --threads $(THREADS) || status=1; \
+	done; \
+	exit $$status
 # The floorplan targets are judged where CI judges them, on the globally placed database
 check-floorplan:
 	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/6_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 own-checks:
 	status=0; \
-	for check in check-clock check-vt check-scan check-power check-reset check-floorplan; do \
+	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty; do \
 	  $(MAKE) --no-print-directory KIT=$(KIT) LAYOUT=$(LAYOUT) SPEF=$(SPEF) $$check || status=1; \
 	done; \
 	exit $$status

@@ -27,6 +27,22 @@ Clocks
 on ASAP7 and 2.7 ns on IHP), balanced by the chip's tree. The chain's timing across an abutted pair assumes that the
 two instances' clocks arrive within the skew that the chip's tree gives. ``hclk`` is asynchronous to ``clk``.
 
+Timing models
+-------------
+
+Each corner (slow, typical and fast) has two Liberty files. ``glendive_CORNER.lib`` holds the late
+clock-to-output delays and the input checks, and ``glendive_CORNER_early.lib`` differs only in its
+clock-to-output delays, which are the early ones. A top reads both::
+
+    read_liberty glendive_slow.lib
+    read_liberty -min glendive_slow_early.lib
+
+The clock-to-output delays are written without OCV derates, so the top applies its own. The input checks hold the
+block's derated figures, since a top's derates do not reach check arcs. The arcs start at the macro's ``clk`` and
+``hclk`` pins and include the macro's own clock tree. The SDC's port budgets instead count from the mean arrival at
+the block's registers, which lies that much later than the pin (``make check-liberty`` prints the offset at each
+corner).
+
 Resets
 ------
 

@@ -3,7 +3,7 @@ Own sign-off checks
 
 The ``signoff`` command judges timing, layout, power and the decks, but a few limits of the specification are
 not among its checks: the compute clock's insertion delay and skew as the specification states them, the ratio of
-idle to working power, the share of SLVT cells on ASAP7, and whether the scan chains shift at all. Four short
+idle to working power, the share of SLVT cells on ASAP7, and whether the scan chains shift at all. Short
 scripts in ``scripts/`` measure these on the databases that the flow leaves. Each prints one ``FIGURE`` line per
 measure and one ``PASS`` or ``FAIL`` line per item, and exits 1 on any failure. A script also fails when it cannot
 run, for example on a missing file, a report line that it cannot parse, a crash, a time-out or a Liberty file that
@@ -36,6 +36,10 @@ database while the flow is being built and at ``final.odb`` for sign-off. Scratc
      - data shifted through each of the eight chains
      - no wrong bit
      - no wrong bit
+   * - ``check_liberty``
+     - setup and hold at every port, Liberty model against the layout, at each view corner
+     - 5 ps
+     - 50 ps
 
 Clock tree (check_clock.tcl)
 ----------------------------
@@ -148,3 +152,33 @@ start from random values, and the first bits out are not compared. A chain passe
 The bad input is a chain map written by ``tests/cases/scan_shift/make_bad_map.py`` from the flow's own, in which
 chain 2 is one flop short and chain 7 has its output polarity flipped. Run on the IHP clock-tree database, the
 script failed chain 2 (886 of 1,818 bits wrong) and chain 7 (all 336 wrong), passed the other six and exited 1.
+
+Liberty views (check_liberty)
+-----------------------------
+
+The specification asks for Liberty models that match the macro's own boundary timing within 5 ps (ASAP7) and
+50 ps (IHP). For one kit and one view corner, ``scripts/check_liberty`` runs two OpenROAD sessions with the
+functional constraints, sourced as ``flow/views.tcl`` sources them. The flat session reads the final database and
+the view's SPEF. The model session reads ``glendive_CORNER.lib`` (and ``glendive_CORNER_early.lib`` with
+``read_liberty -min``) in a top with one instance, generated from the netlist's port list. For every input the
+script takes the worst setup and hold path from the port, and for every output the worst setup and hold path to
+it. Each of the 453 port checks must agree within the level's tolerance, and a port timed on one side only fails.
+
+The SDC's port budgets count from the mean clock arrival at the block's registers, which the model top does not
+have. The model session is therefore given the flat session's arrival at each input and required time at each
+output, so the comparison is of the block's own part of each path. The offset between the two clocks is printed.
+The crossing bounds of the SDC name registers inside the block, so they are dropped in the model session (8 per
+run) and counted. Only the functional mode is compared, and the pulse-width arcs of the clock pins are not.
+
+::
+
+    scripts/check_liberty ihp slow          # or make KIT=ihp check-liberty for every view corner
+
+The model that ``write_timing_model`` writes failed this check at every corner: it leaves the SDC's OCV derates out
+of the input checks (up to 145 ps on IHP), counts the clock latency against the ``rst_n`` and ``hresetn`` bounds
+that ignore it (up to 1.59 ns), and keeps one clock-to-output value, the late one (output hold up to 20.7 ps on
+ASAP7). ``flow/views_model.tcl`` now rewrites each input check from the derated layout and writes the early twin.
+
+The bad input is written by ``tests/cases/check_liberty/shift_arc.py``: the view with one arc shifted. With the
+clock-to-output arc of ``sym_valid`` 20 ps later in the ASAP7 slow view, the script failed that port's setup and
+exited 1. A missing early Liberty ends in ``cannot run`` with exit 1.

@@ -1,10 +1,18 @@
 # ECO on the routed database: threshold-voltage recovery, timed on extracted parasitics
+# Setup sizing (ECO_SETUP_MARGIN, empty for none) times both corners
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  set corners {slow fast}
+}
 source flow/load.tcl
 read_stage route
 set ::clock_tree_built 1
 source flow/sdc.tcl
 set_propagated_clock [all_clocks]
-read_spef $build/route.spef
+if {$::env(ECO_SETUP_MARGIN) eq ""} {
+  read_spef $build/route.spef
+} else {
+  source flow/eco_size.tcl
+}
 
 set file $build/reports/eco_timing.txt
 report_worst_slack -max -digits 3 > $file

@@ -24,3 +24,4 @@ if {$corners eq "slow"} {
 }
 
 write_timing_model -library_name glendive_${kit}_$corners $views/glendive_$corners.lib
+source flow/views_model.tcl

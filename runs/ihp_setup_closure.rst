@@ -149,3 +149,62 @@ Next, each needing the level rerouted from the clock-tree stage (about 1 hour 40
 - Put the reset delay chain in before global route, where the antenna repair sees it. The flow's
   constraints leave ``rst_n`` hold untimed, so no repair removes it there.
 - Add ``u_lms/update`` to the early-clock registers, or raise the clock-tree margin for the LMS select paths.
+
+Pass 4 (commit 772ef82)
+-----------------------
+
+Two changes from the clock-tree stage on:
+
+- The reset delay chain goes in at the clock-tree stage, ahead of global route and its antenna repair
+  (``RESET_DELAY_STAGE = cts``). The ECO stage had also placed the chain at the wrong spot: it passed the
+  synchronizer's location to ``insert_buffer`` in database units, which the command reads as microns, so the three
+  buffers sat in the die's north-east corner and ``rst_n`` crossed the die twice. They now sit at (9.1, 330.8) um,
+  beside ``u_rst_sync``.
+- ``u_lms/update`` is on the early clock. Its two flops hang on ``clknet_0_clk_lms`` through one ``sg13g2_buf_4``.
+
+The tree stage removed 77 rebuffer cells in series and read setup at +0.465 ns. Global route ended its repair at
++0.023 ns, and the incremental route left -0.073 ns on the postcursor's rounding paths. Detailed routing held two
+Metal2 spacing violations for about 40 iterations before clearing them. One antenna round (8 nets) left none.
+
+Whole sign-off run: ``SIGNOFF FAIL glendive_ihp: 26 passed; failed: antenna; open: slack``.
+
+- ``antenna`` passes on every net. It failed only because the pending row of the third pass was left in place.
+- ``slack``: setup in func mode at the slow corner misses by 0.046 ns on 2 endpoints, ``u_lms/update[0]`` to
+  ``u_lms/old_q1[16]`` and ``old_q1[19]``. The postcursor paths pass.
+- Hold +0.0376 ns, power 70.58 mW, 636,140 um2 of cells, 1,591,700 um of wire. DRC, LVS, routing and IR pass.
+
+The early clock worked: ``update[0]`` launches at 1.486 ns instead of 1.846 ns. The data path lost it again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell on the path (slow corner, sign-off parasitics)
+     - pass 3
+     - pass 4
+   * - ``u_lms/place8846`` into 0.12 pF
+     - ``sg13g2_buf_2``, 0.483 ns
+     - ``sg13g2_buf_1``, 0.760 ns
+   * - ``u_lms/_06496_`` (``sg13g2_nand2_1``) into 0.13 pF
+     - 1.217 ns
+     - 1.361 ns
+   * - launch clock at ``update[0]``
+     - 1.846 ns
+     - 1.486 ns
+   * - slack
+     - -0.090 ns
+     - -0.046 ns
+
+The flow's own timing of the routed database read +0.376 ns. Sign-off reads the same SPEF with a capacitance unit of
+1.12 pF at the slow corner and 0.88 pF at the fast one. The flow's constraints on ``route.spef`` with that unit give
+exactly sign-off's -0.0459 ns, so the gap is the scaling alone, and nets of 0.13 pF driven by single-drive gates
+feel it most.
+
+ECO sizing
+----------
+
+``flow/eco_size.tcl`` (IHP, ``ECO_SETUP_MARGIN = 0.05``) reads the routed SPEF at both corners with sign-off's
+capacitance units. For every endpoint under the margin, it walks the gates of the worst path back to the launch
+register and tries each larger size of the same function. A size is kept when the endpoint gains at least 1 ps,
+the worst setup slack does not drop and the worst hold slack stays above the hold margin or where it was. The
+resized gates are then legalized, their nets are routed again, and antennas are checked as after routing.
+Registers are not resized, so the clock tree is unchanged.

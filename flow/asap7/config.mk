@@ -95,4 +95,6 @@ export VT_SWAP_MARGIN = 5
 # Shift-mode removal at the reset synchronizer misses by 44 ps at SS, so its reset pins get six buffers
 export RESET_DELAY_CHAIN = BUFx2_ASAP7_75t_R 6
 export RESET_DELAY_STAGE = eco
+# No setup sizing after routing
+export ECO_SETUP_MARGIN =
 export RESET_PIN = RESETN

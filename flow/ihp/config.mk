@@ -93,4 +93,7 @@ export VT_SWAP_MARGIN = 0
 # ECO stage, its input net missed the antenna ratio (437.6 against 200, third pass)
 export RESET_DELAY_CHAIN = sg13g2_buf_2 3
 export RESET_DELAY_STAGE = cts
+# Setup sizing on the routed database, timed as sign-off times it: the third and fourth passes missed by
+# 0.090 and 0.046 ns on the LMS coefficient select, through single-drive gates on nets of 0.13 pF
+export ECO_SETUP_MARGIN = 0.05
 export RESET_PIN = RESET_B
