@@ -261,6 +261,36 @@ ones at 8 and 4. The records named in the last column say what each run decided.
      - 0
      - 636,000 um2
      - ``ihp_setup_closure.rst``
+   * - reset chain beside the synchronizer (ECO stage)
+     - asap7
+     - GDS, SIGNOFF PASS
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``asap7_signoff.rst``
+   * - fourth pass: reset chain at the clock tree, early clock for the LMS select
+     - ihp
+     - GDS, slack fails
+     - -0.046 ns
+     - -0.058 ns
+     - +0.038 ns
+     - 0
+     - 0
+     - 636,140 um2
+     - ``ihp_setup_closure.rst``
+   * - fifth pass: ECO sizing on sign-off's parasitics
+     - ihp
+     - GDS, SIGNOFF PASS
+     - +0.199 ns
+     - 0
+     - +0.039 ns
+     - 0
+     - 0
+     - 636,161 um2
+     - ``ihp_setup_closure.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and

@@ -208,3 +208,112 @@ register and tries each larger size of the same function. A size is kept when th
 the worst setup slack does not drop and the worst hold slack stays above the hold margin or where it was. The
 resized gates are then legalized, their nets are routed again, and antennas are checked as after routing.
 Registers are not resized, so the clock tree is unchanged.
+
+Pass 5: ECO sizing, sign-off (commit fc56106)
+---------------------------------------------
+
+Only the ECO stage and those after it ran again, on the fourth pass's routed database. The sizing started from
+-0.0459 ns, exactly sign-off's figure, and resized four gates on the one failing path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - before
+     - after
+     - ``u_lms/old_q1[16]`` after the change
+   * - ``u_lms/place8005``
+     - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+     - -0.020 ns
+   * - ``u_lms/place8006``
+     - ``sg13g2_buf_1``
+     - ``sg13g2_buf_8``
+     - +0.176 ns
+   * - ``u_lms/_06498_``
+     - ``sg13g2_inv_1``
+     - ``sg13g2_inv_4``
+     - +0.574 ns
+   * - ``u_lms/place8846``
+     - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+     - +0.892 ns
+
+No endpoint was then under the 0.05 ns margin: the worst setup slack read +0.132 ns, and hold stayed at +0.036 ns.
+The incremental route ended with 0 violations, and the antenna check found no net or pin violation. A first
+attempt crashed in OpenSTA, because the path ends found before the first change were read after it. The script
+now finds each endpoint's path again.
+
+Whole sign-off run, ``signoff run signoff/glendive_ihp.toml --record --out build/signoff/glendive_ihp``, with
+``signoff/pending`` empty: ``SIGNOFF PASS glendive_ihp: 28 passed``. DRC took 46 minutes.
+
+Worst slack of each mode, corner and check (``timing/MODE/CORNER/*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, slow
+     - +0.199 ns, ``u_regs/shadow_index[0]`` to ``u_regs/crdata[14]``
+     - +0.219 ns, ``rpt_in_data[3]`` to ``u_frame/in_data[3]``
+   * - func, typical
+     - +1.260 ns, ``u_frame/frm_out`` to ``frm_out``
+     - +0.113 ns, same path as slow
+   * - func, fast
+     - +1.506 ns, same path as typical
+     - +0.039 ns, same path as slow
+   * - shift, slow
+     - +4.522 ns, ``u_bridge/hold_wdata[0]`` to ``u_bridge/cwdata[0]``
+     - +0.219 ns, ``rpt_in_data[3]`` to ``u_frame/in_data[3]``
+   * - shift, typical
+     - +5.142 ns, ``u_bridge/resp_rdata[25]`` to ``u_ahb/hrdata[25]``
+     - +0.113 ns
+   * - shift, fast
+     - +5.461 ns, same path as typical
+     - +0.039 ns
+
+Removal at the reset synchronizer in shift mode passes by 0.124 ns at the fast corner. The LMS select paths now
+pass at the slow corner, with the early clock and the four larger gates. Global route left no overflow (Metal2 62%,
+Metal3 47%, Metal4 16% of the resources used).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass 3 (7c86ff0)
+     - pass 4 (772ef82)
+     - pass 5 (fc56106)
+   * - setup, func, slow
+     - -0.090 ns
+     - -0.046 ns
+     - +0.199 ns
+   * - hold, worst
+     - +0.0296 ns
+     - +0.0376 ns
+     - +0.0392 ns
+   * - antenna
+     - 1 net
+     - none
+     - none
+   * - power, typical corner
+     - 70.56 mW
+     - 70.58 mW
+     - 70.59 mW
+   * - cell area
+     - 636,002 um2
+     - 636,140 um2
+     - 636,161 um2
+   * - verdict
+     - FAIL (slack, antenna)
+     - FAIL (slack)
+     - PASS
+
+Own checks on the same database (``make KIT=ihp own-checks``) all pass: insertion delay 1.943 ns (mean 1.830 ns)
+and skew 0.507 ns at the slow corner (0.353 and 0.269 ns at typical and fast, the earliest register
+``u_lms/update[0]``), port registers within 0.147 ns of the mean, idle power 9.657 mW or 13.39% of 72.12 mW, scan
+shift on all eight chains, the four-state reset, the floorplan, and the Liberty views at slow, typical and fast
+(worst difference 0.6 ps against 50 ps).
+
+The layout picture is ``glendive_ihp_final.png``.

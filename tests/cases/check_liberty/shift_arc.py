@@ -9,8 +9,9 @@
 #   tests/cases/check_liberty/shift_arc.py BUILD/views/glendive_slow.lib build/liberty/asap7_slow_bad.lib \
 #     sym_valid rising_edge 20
 #   scripts/check_liberty asap7 slow --lib build/liberty/asap7_slow_bad.lib --port sym_valid
-# The pin's setup row must move by the shift, past the tolerance (hwdata[6] from +34.2 to -65.8 ps, sym_valid
-# from +0.2 to -20.8 ps on the views of the last full builds), and the check must end in FAIL with exit code 1.
+# The pin's setup row must move by the shift, past the tolerance, and the check must end in FAIL with exit
+# code 1. On the views written with flow/views_model.tcl both rows agree within 1 ps, and the shifted files
+# gave hwdata[6] -100.0 ps and sym_valid -20.9 ps.
 
 import argparse
 import re

@@ -16,28 +16,30 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ## Targets and results
 
-ASAP7 figures come from the whole sign-off run on commit 075ec17 (RTL frozen at 661b77a), which ended in
-SIGNOFF PASS (`runs/asap7_signoff.rst`). IHP figures come from the whole sign-off run of its third pass, on commit 7c86ff0, which failed setup on 2 endpoints and one antenna net (`runs/ihp_setup_closure.rst`). Slack is at the slow corner with 5% derates and 3% setup
+Both levels are signed off. ASAP7 figures come from the whole sign-off run on commit 772ef82 (RTL frozen at
+661b77a), and IHP figures from the whole sign-off run of its fifth pass on commit fc56106. Each ended in SIGNOFF PASS
+(`runs/asap7_signoff.rst`, `runs/ihp_setup_closure.rst`). Slack is at the slow corner with 5% derates and 3% setup
 uncertainty, and parasitics are extracted from the final layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
 |---|---|---|---|---|
 | throughput (`FIGURE symbol_cycles`) | 4 cycles, 250 Mbaud | 4, 250 Mbaud | 4 cycles, 41.5 Mbaud | 4, 41.5 Mbaud |
-| setup slack, func, slow corner | 0 | +11.8 ps | 0 | -0.090 ns (2 endpoints, open) |
-| hold slack, worst mode and corner | 0 | +0.4 ps (func, FF) | 0 | +29.6 ps |
-| clk insertion delay, slow corner (`check_clock`) | 350 ps | 286.9 ps | 2.7 ns | 1.938 ns |
-| clk skew, slow corner (`check_clock`) | 80 ps | 27.8 ps | 0.6 ns | 0.509 ns |
-| port registers from the mean arrival (`check_clock`) | 40 ps | 8.8 ps | 250 ps | 142 ps |
+| setup slack, func, slow corner | 0 | +11.8 ps | 0 | +0.199 ns |
+| hold slack, worst mode and corner | 0 | +0.4 ps (func, FF) | 0 | +39.2 ps (fast) |
+| clk insertion delay, slow corner (`check_clock`) | 350 ps | 286.9 ps | 2.7 ns | 1.943 ns |
+| clk skew, slow corner (`check_clock`) | 80 ps | 27.8 ps | 0.6 ns | 0.507 ns |
+| port registers from the mean arrival (`check_clock`) | 40 ps | 8.8 ps | 250 ps | 147 ps |
 | SLVT share of cells (`check_vt`) | 25% | 23.5% | | one flavour |
-| idle power over workload power (`check_power_ratio`) | 15% | 9.78% | 15% | 13.38% |
-| workload power, typical corner (sign-off) | | 20.62 mW | | 70.56 mW |
+| idle power over workload power (`check_power_ratio`) | 15% | 9.78% | 15% | 13.39% |
+| workload power, typical corner (sign-off) | | 20.62 mW | | 70.59 mW |
 | static IR drop per rail (sign-off) | 3% | 0.40% | 3% | 0.09% |
-| routing, antennas, DRC, LVS (sign-off) | clean | clean | clean | one antenna net over its ratio (open); routing, DRC and LVS clean |
+| routing, antennas, DRC, LVS (sign-off) | clean | clean | clean | clean |
+| Liberty views against the layout, every corner (`check_liberty`) | 5 ps | 0.5 ps | 50 ps | 0.6 ps |
 | utilization after global placement (`check_floorplan`) | 58% | 59.6% | 58% | 58.8% |
 | utilization of the final core, cells without filler | | 61.9% | | 64.3% |
 | die, 2:1 | | 150.12 x 75.06 um | | 1428.84 x 714.42 um |
 | cells at synthesis (planned) | 46,000 | 50,613 | 29,000 | 37,170 |
-| cell area of the final layout | | 6,640 um2 | | 636,002 um2 |
+| cell area of the final layout | | 6,640 um2 | | 636,161 um2 |
 | line and branch coverage | 90% | 99.9%, 97.6% | 90% | 99.9%, 97.6% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 18 |
 
@@ -50,40 +52,37 @@ sets a transition limit on clock paths, so the own clock-slew measure does not a
 
 Closed:
 
-* `glendive_asap7` is signed off: the whole `signoff run` (every group, modes `func` and `shift`, corners SS, TT
-  and FF) gave SIGNOFF PASS on the final database and GDS, and the own checks pass (clock, SLVT, scan shift,
-  four-state reset, floorplan, idle power).
+* Both levels are signed off. The whole `signoff run` (every group, modes `func` and `shift`, every corner) gave
+  SIGNOFF PASS for `glendive_asap7` on 772ef82 and for `glendive_ihp` on fc56106, with `signoff/pending` empty,
+  and the own checks pass on both (clock, SLVT on ASAP7, scan shift, four-state reset, floorplan, idle power and
+  the Liberty views).
+* The IHP level closed setup in five passes (`runs/ihp_setup_closure.rst`). The first missed by 0.867 ns. Wire
+  estimates scaled as sign-off scales its extraction, `sg13g2_buf_1` kept out of repair, rebuffer chains removed
+  at the clock tree and an earlier clock for the postcursor and LMS select registers brought it to -0.046 ns. An
+  ECO stage that times the routed SPEF with sign-off's capacitance scaling then resized four gates, for +0.199 ns.
+* The reset delay chain that closes shift-mode removal now sits beside the synchronizer. It had been placed at
+  the die's far corner, because its location was given in database units where microns were expected. ASAP7 was
+  signed off again with the fix.
+* The Liberty views (slow, typical and fast, each with an early twin for hold) match the layout's boundary timing
+  within 0.6 ps at every port (`scripts/check_liberty`). As `write_timing_model` writes them, they missed by up to
+  1.59 ns, so `flow/views_model.tcl` rewrites the input checks from the derated layout.
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
   661b77a), the testbench (ten runs), coverage and mutants on both levels.
 * `make ci` passed in a fresh clone with an empty HOME on commit 7c86ff0, in 25 minutes beside an IHP route.
 
 Open:
 
-* `glendive_ihp` is not signed off. Its third pass (`runs/ihp_setup_closure.rst`) fails two items, both in
-  `signoff/pending`:
-  * setup at the slow corner: -0.090 ns on 2 endpoints of the LMS coefficient select (`u_lms/update[0]` to
-    `u_lms/old_q1[19]`);
-  * one antenna net: the reset delay chain that the ECO stage adds is routed after the antenna rounds, at a
-    ratio of 437.6 against 200.
-
-  The first pass had missed setup by 0.867 ns. Setup was closed, at +0.160 ns in the second pass, by four
-  changes:
-  * wire estimates scaled as sign-off's extraction is (capacitance x1.12 at the slow corner, 20 ohm vias);
-  * `sg13g2_buf_1` kept out of repair;
-  * the rebuffer chains that repair strings in series removed at the clock tree;
-  * an earlier clock for the postcursor's select registers.
-
-  The second pass failed fanout on that clock's buffers, shift-mode removal at the reset synchronizer and the
-  own skew check. The third fixed all three, and its early clock, one buffer lower, left the LMS path short.
-  The next pass needs two changes: put the reset chain in before global route, and give `u_lms/update` the
-  early clock too. It takes about 1 hour 40 minutes with sign-off. The IHP own checks all pass on the third
-  pass.
-* `make signoff` has not run from a clean checkout in one go. Each level was built with the same make targets,
-  stage by stage, and the sign-off command and own checks were then run on the result.
+* `make signoff` has not run from a clean checkout in one go. A clean clone of 772ef82 rebuilt both levels with
+  `make -j2 signoff` through global route, and both global-route databases were byte for byte those of the
+  stage-by-stage builds. It was stopped during detailed routing to free memory, after an ECO route running beside
+  it was killed for lack of memory (48 GB). By the stage times of these builds, the whole chain takes about five
+  hours.
+* Repeated code: the sourcing of the SDC without driving cells (`flow/views.tcl` and `scripts/check_liberty.tcl`)
+  and the antenna rounds (`flow/route.tcl` and `flow/eco_size.tcl`).
 * The IHP grid has no Metal5 straps, because `pdngen` stops with PDN-0179 when they are added. Its static drop is
   0.09% without them.
-* Flat timing of two abutted instances through the chain ports has not been run, and neither has the comparison
-  of the Liberty models with the macro's own boundary timing. The views are written but not checked.
+* Flat timing of two abutted instances through the chain ports has not been run. The Liberty check compares the
+  functional mode only, and leaves the clock pins' pulse-width arcs out.
 * ASAP7 hold closes at FF with 0.4 ps to spare.
 * Region guides are written in `flow/global_place.tcl` but not applied. The placer follows the west-to-east flow.
 * Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
@@ -107,7 +106,7 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages for both levels, or one with `KIT=asap7` or `KIT=ihp`; `final` ends with the GDS |
-| `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF, netlist, SPEF, Liberty for the slow and fast corners, and the constraints of each mode |
+| `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF, netlist, constraints of each mode, and SPEF and Liberty (with an early twin for hold) for the slow, typical and fast corners |
 | `make signoff` | every level to its views, then the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
