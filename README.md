@@ -28,7 +28,7 @@ uncertainty, and parasitics are extracted from the final layout.
 | hold slack, worst mode and corner | 0 | +0.4 ps (func, FF) | 0 | +39.2 ps (fast) |
 | clk insertion delay, slow corner (`check_clock`) | 350 ps | 286.9 ps | 2.7 ns | 1.943 ns |
 | clk skew, slow corner (`check_clock`) | 80 ps | 27.8 ps | 0.6 ns | 0.507 ns |
-| port registers from the mean arrival (`check_clock`) | 40 ps | 8.8 ps | 250 ps | 147 ps |
+| port registers from the mean arrival (`check_clock`) | 40 ps | 8.7 ps | 250 ps | 147 ps |
 | SLVT share of cells (`check_vt`) | 25% | 23.5% | | one flavour |
 | idle power over workload power (`check_power_ratio`) | 15% | 9.78% | 15% | 13.39% |
 | workload power, typical corner (sign-off) | | 20.62 mW | | 70.59 mW |
@@ -68,7 +68,7 @@ Closed:
   1.59 ns, so `flow/views_model.tcl` rewrites the input checks from the derated layout.
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
   661b77a), the testbench (ten runs), coverage and mutants on both levels.
-* `make ci` passed in a fresh clone with an empty HOME on commit 7c86ff0, in 25 minutes beside an IHP route.
+* `make ci` passed in a fresh clone with an empty HOME on commit 18a1d47, in 20 minutes.
 
 Open:
 
