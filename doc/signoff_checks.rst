@@ -3,7 +3,8 @@ Own sign-off checks
 
 The ``signoff`` command judges timing, layout, power and the decks, but a few limits of the specification are
 not among its checks: the compute clock's insertion delay and skew as the specification states them, the ratio of
-idle to working power, the share of SLVT cells on ASAP7, and whether the scan chains shift at all. Short
+idle to working power, the share of SLVT cells on ASAP7, whether the scan chains shift at all, and whether the Liberty views match the
+layout's boundary timing. Short
 scripts in ``scripts/`` measure these on the databases that the flow leaves. Each prints one ``FIGURE`` line per
 measure and one ``PASS`` or ``FAIL`` line per item, and exits 1 on any failure. A script also fails when it cannot
 run, for example on a missing file, a report line that it cannot parse, a crash, a time-out or a Liberty file that
