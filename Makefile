@@ -189,8 +189,8 @@ VIEWS := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 views: $(VIEWS)/glendive.lef
 
-$(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/views.tcl flow/views_model.tcl \
-		flow/views_sdc.tcl $(TIMING)
+$(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/views.tcl flow/views_constraints.tcl \
+		flow/views_model.tcl flow/views_sdc.tcl $(TIMING)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" $(OPENROAD) flow/views.tcl \

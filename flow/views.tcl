@@ -3,16 +3,7 @@ set corners $::env(CORNER)
 source flow/load.tcl
 read_stage final
 set views $build/views
-set ::clock_tree_built 1
-# The timing model is written without the SDC's driving cells: a driving cell on a clock port counts
-# into every arc of the model, and the chip that places the block gives its own drivers
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-source constraints/glendive_func.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-set_input_transition 0 [get_ports {clk hclk}]
+source flow/views_constraints.tcl
 
 # The extracted parasitics reach the timer only through a SPEF
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)

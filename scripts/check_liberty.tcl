@@ -52,14 +52,7 @@ if {$side eq "model"} {
 }
 
 # Constraints as the views read them
-set ::clock_tree_built 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-source constraints/glendive_func.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-set_input_transition 0 [get_ports {clk hclk}]
+source flow/views_constraints.tcl
 
 if {$side eq "model"} {
   trace remove execution proc leave replace_registers_of

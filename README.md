@@ -77,8 +77,8 @@ Open:
   stage-by-stage builds. It was stopped during detailed routing to free memory, after an ECO route running beside
   it was killed for lack of memory (48 GB). By the stage times of these builds, the whole chain takes about five
   hours.
-* Repeated code: the sourcing of the SDC without driving cells (`flow/views.tcl` and `scripts/check_liberty.tcl`)
-  and the antenna rounds (`flow/route.tcl` and `flow/eco_size.tcl`).
+* Repeated code: the antenna rounds of `flow/route.tcl` and `flow/eco_size.tcl`. Sharing them would change the
+  routing stage's script and reroute both levels.
 * The IHP grid has no Metal5 straps, because `pdngen` stops with PDN-0179 when they are added. Its static drop is
   0.09% without them.
 * Flat timing of two abutted instances through the chain ports has not been run. The Liberty check compares the
