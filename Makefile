@@ -207,7 +207,7 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/vie
 # Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another
 LAYOUT ?= $(BUILD_DIR)/final.odb
 SPEF ?= $(BUILD_DIR)/views/glendive.spef
-.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty own-checks
+.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack own-checks
 check-clock:
 	KIT=$(KIT) LAYOUT=$(LAYOUT) $(if $(SPEF),SPEF=$(SPEF)) openroad -no_init -exit -threads $(THREADS) scripts/check_clock.tcl
 check-vt:
@@ -226,12 +226,32 @@ check-liberty: $(BUILD_DIR)/kit_typ.libs
 	    --threads $(THREADS) || status=1; \
 	done; \
 	exit $$status
+# Flat timing of two abutted instances through the chain, from the hand-off netlist and SPEF at every view corner
+STACK_EXTRA ?=
+check-stack: $(BUILD_DIR)/kit_typ.libs
+	@mkdir -p $(BUILD_DIR)/check_stack
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(KIT_SLOW_LIBS)" ;; \
+	    fast) libs="$(KIT_FAST_LIBS)" ;; \
+	    *) libs="$$(cat $(BUILD_DIR)/kit_typ.libs)" ;; \
+	  esac; \
+	  log=$(BUILD_DIR)/check_stack/$$corner.log; \
+	  KIT=$(KIT) CORNER=$$corner WORK=$(BUILD_DIR)/check_stack NETLIST=$(VIEWS)/glendive.v \
+	    SPEF=$(VIEWS)/glendive_$$corner.spef LIBS="$$libs" STACK_EXTRA=$(STACK_EXTRA) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_stack.tcl > $$log 2>&1; \
+	  rc=$$?; \
+	  grep -v '^Warning' $$log | tail -12; \
+	  grep -q "^check_stack $(KIT) $$corner: PASS" $$log && [ $$rc -eq 0 ] || { echo "check_stack $(KIT) $$corner: exit $$rc, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 # The floorplan targets are judged where CI judges them, on the globally placed database
 check-floorplan:
 	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/6_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 own-checks:
 	status=0; \
-	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty; do \
+	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack; do \
 	  $(MAKE) --no-print-directory KIT=$(KIT) LAYOUT=$(LAYOUT) SPEF=$(SPEF) $$check || status=1; \
 	done; \
 	exit $$status

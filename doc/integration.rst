@@ -24,8 +24,24 @@ Clocks
 ------
 
 ``clk`` must reach every instance of a column with the insertion delay of the macro's Liberty model (at most 350 ps
-on ASAP7 and 2.7 ns on IHP), balanced by the chip's tree. The chain's timing across an abutted pair assumes that the
-two instances' clocks arrive within the skew that the chip's tree gives. ``hclk`` is asynchronous to ``clk``.
+on ASAP7 and 2.7 ns on IHP), balanced by the chip's tree. ``hclk`` is asynchronous to ``clk``.
+
+The chain across an abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``, on the
+layouts signed off at 772ef82 for ASAP7 and fc56106 for IHP). Its slack is the skew that the chip's tree may leave
+between neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lower instance's clock late (hold), fast corner
+     - lower instance's clock early (setup), slow corner
+   * - ASAP7
+     - 58.5 ps
+     - 619 ps
+   * - IHP
+     - 0.225 ns
+     - 4.03 ns
 
 Timing models
 -------------

@@ -3,8 +3,8 @@ Own sign-off checks
 
 The ``signoff`` command judges timing, layout, power and the decks, but a few limits of the specification are
 not among its checks: the compute clock's insertion delay and skew as the specification states them, the ratio of
-idle to working power, the share of SLVT cells on ASAP7, whether the scan chains shift at all, and whether the Liberty views match the
-layout's boundary timing. Short
+idle to working power, the share of SLVT cells on ASAP7, whether the scan chains shift at all, whether the Liberty
+views match the layout's boundary timing, and the timing across two abutted instances. Short
 scripts in ``scripts/`` measure these on the databases that the flow leaves. Each prints one ``FIGURE`` line per
 measure and one ``PASS`` or ``FAIL`` line per item, and exits 1 on any failure. A script also fails when it cannot
 run, for example on a missing file, a report line that it cannot parse, a crash, a time-out or a Liberty file that
@@ -41,6 +41,10 @@ database while the flow is being built and at ``final.odb`` for sign-off. Scratc
      - setup and hold at every port, Liberty model against the layout, at each view corner
      - 5 ps
      - 50 ps
+   * - ``check_stack.tcl``
+     - setup and hold across the chain of two abutted instances, flat, at each view corner
+     - no negative slack
+     - no negative slack
 
 Clock tree (check_clock.tcl)
 ----------------------------
@@ -183,3 +187,28 @@ ASAP7). ``flow/views_model.tcl`` now rewrites each input check from the derated 
 The bad input is written by ``tests/cases/check_liberty/shift_arc.py``: the view with one arc shifted. With the
 clock-to-output arc of ``sym_valid`` 20 ps later in the ASAP7 slow view, the script failed that port's setup and
 exited 1. A missing early Liberty ends in ``cannot run`` with exit 1.
+
+Abutted pair (check_stack.tcl)
+------------------------------
+
+A column joins each instance's ``frm_out`` and ``rpt_out_*`` to the ``frm_in`` and ``rpt_in_*`` of the one below,
+pin to pin. Each side is signed off against its own 35% of the period, and this check times the two sides
+together. For one view corner, ``sta`` reads the hand-off netlist twice, as ``u_north`` and ``u_south`` in a
+generated top, with the corner's SPEF on each copy (``read_spef -path``). Both clock pins hang on one top port, the
+test pins are held low, and the clocks get the specification's uncertainty and the 5% OCV derates. For each of the 23
+chain bits the worst setup and hold paths through the lower instance's pin must run from a register of
+``u_north`` to one of ``u_south`` and have no negative slack. The worst hold slack is then the skew by which the
+chip's tree may let the lower instance's clock lag, and the worst setup slack the skew by which it may lead.
+``STACK_EXTRA`` names a Tcl file that is sourced after the constraints, for example to add the chip's skew as
+uncertainty.
+
+::
+
+    make KIT=asap7 check-stack      # every view corner, logs in build/asap7/check_stack/
+
+Only the functional mode is timed across the pair. The other ports of both instances are left open, so this check
+says nothing of paths that start or end outside the column.
+
+The bad input is ``tests/cases/check_stack/skew_half_period.tcl``, a hold uncertainty of half a compute period.
+With it at the IHP fast corner every chain bit missed hold (worst -2.737 ns on ``rpt_in_data[8]``) and the script
+exited 1. A corner without a SPEF view ends in ``cannot run`` with exit 1.

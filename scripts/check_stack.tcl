@@ -1,0 +1,134 @@
+# Flat timing of two abutted glendive instances through the north-south chain, at one corner
+
+proc fail {message} {
+  puts "check_stack $::env(KIT) $::env(CORNER): FAIL, $message"
+  exit 1
+}
+
+if {[catch {
+  set kit $::env(KIT)
+  set corner $::env(CORNER)
+  set work $::env(WORK)
+  foreach name [list $::env(NETLIST) $::env(SPEF) {*}$::env(LIBS)] {
+    if {![file isfile $name]} {
+      error "missing file $name"
+    }
+  }
+
+  # Column of two
+  # The lower instance abuts the upper one pin to pin, so the chain nets of the top have no wire of their own.
+  set chain {frm rpt_valid rpt_first {rpt_pos 3} {rpt_data 15}}
+  set wires {}
+  set north {}
+  set south {}
+  foreach entry $chain {
+    lassign $entry name high
+    set port [string map {rpt_ rpt_%_} $name]
+    if {$name eq "frm"} {
+      set port frm_%
+    }
+    lappend wires "  wire [expr {$high eq "" ? "" : "\[$high:0\] "}]$name;"
+    lappend north ".[string map {% out} $port]($name)"
+    lappend south ".[string map {% in} $port]($name)"
+  }
+  set top [open $work/glendive_pair.v w]
+  puts $top "module glendive_pair (clk, hclk, scan_en, test_mode);"
+  puts $top "  input clk;\n  input hclk;\n  input scan_en;\n  input test_mode;"
+  puts $top [join $wires \n]
+  foreach {instance chain_pins} [list u_north $north u_south $south] {
+    puts $top "  glendive $instance (.clk(clk), .hclk(hclk), .scan_en(scan_en), .test_mode(test_mode), [join $chain_pins {, }]);"
+  }
+  puts $top "endmodule"
+  close $top
+
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(NETLIST)
+  read_verilog $work/glendive_pair.v
+  link_design glendive_pair
+  # The ports that the pair leaves open have no net above them, so their SPEF port nodes are not found (1655)
+  suppress_msg 1655
+  foreach instance {u_north u_south} {
+    read_spef -path $instance $::env(SPEF)
+  }
+
+  # Constraints of the pair
+  # The numbers are the block's own, from the kit's constraint file.
+  source constraints/$kit.tcl
+  create_clock -name clk -period $clk_period [get_ports clk]
+  create_clock -name hclk -period $hclk_period [get_ports hclk]
+  set_clock_groups -asynchronous -group clk -group hclk
+  set_clock_uncertainty -setup $setup_uncertainty(clk) [get_clocks clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+  set_propagated_clock [all_clocks]
+  set_input_transition 0 [get_ports {clk hclk}]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+
+  # Both clock pins hang on one top port, so the slacks are the skew that the chip's tree may leave between
+  # neighbours. STACK_EXTRA can add such a skew.
+  if {[info exists ::env(STACK_EXTRA)] && $::env(STACK_EXTRA) ne ""} {
+    source $::env(STACK_EXTRA)
+  }
+} message]} {
+  fail "cannot run: $message"
+}
+
+# Worst path through each chain bit
+# A net of the top spans the hierarchy and is no -through point for the timer, so the lower instance's pin is used.
+proc ns {seconds} {
+  format %.4f [expr {$seconds * 1e9}]
+}
+
+set results {}
+if {[catch {
+  set pins {}
+  foreach pin [get_pins {u_south/frm_in u_south/rpt_in_*}] {
+    lappend pins [get_full_name $pin]
+  }
+  foreach pin [lsort -dictionary $pins] {
+    foreach {check min_max} {setup max hold min} {
+      set ends [find_timing_paths -through [get_pins $pin] -path_delay $min_max -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        error "no $check path through $pin"
+      }
+      set end [lindex $ends 0]
+      set path [$end path]
+      set from [get_full_name [[[$path start_path] pin] instance]]
+      set to [get_full_name [[$end vertex] pin]]
+      if {![string match u_north/* $from] || ![string match u_south/* $to]} {
+        error "the $check path through $pin runs from $from to $to, not from u_north to u_south"
+      }
+      lappend results [list [string range $pin 8 end] $check [$end slack] $from $to]
+    }
+  }
+} message]} {
+  fail "cannot run: $message"
+}
+if {[llength $results] != 2 * 23} {
+  fail "cannot run: [llength $results] results for 23 chain bits"
+}
+
+# Four worst of each check
+puts [format "%-18s %-6s %9s  %s" pin check "slack ns" "from -> to"]
+foreach check {setup hold} {
+  foreach result [lrange [lsort -real -index 2 [lsearch -all -inline -index 1 $results $check]] 0 3] {
+    lassign $result pin check slack from to
+    puts [format "%-18s %-6s %9s  %s -> %s" $pin $check [ns $slack] $from $to]
+  }
+}
+
+# The worst setup slack is what the lower clock may lead by, and the worst hold slack what it may lag by
+set worst(setup) [lindex [lsort -real -index 2 [lsearch -all -inline -index 1 $results setup]] 0]
+set worst(hold) [lindex [lsort -real -index 2 [lsearch -all -inline -index 1 $results hold]] 0]
+set summary "worst setup [ns [lindex $worst(setup) 2]] ns ([lindex $worst(setup) 0]),\
+  worst hold [ns [lindex $worst(hold) 2]] ns ([lindex $worst(hold) 0])"
+if {[lindex $worst(setup) 2] < 0 || [lindex $worst(hold) 2] < 0} {
+  fail $summary
+}
+puts "check_stack $kit $corner: PASS, 23 chain bits, $summary"
+exit 0

@@ -66,6 +66,9 @@ Closed:
 * The Liberty views (slow, typical and fast, each with an early twin for hold) match the layout's boundary timing
   within 0.6 ps at every port (`scripts/check_liberty`). As `write_timing_model` writes them, they missed by up to
   1.59 ns, so `flow/views_model.tcl` rewrites the input checks from the derated layout.
+* Two abutted instances timed flat through the chain from the hand-off netlist and SPEF (`make check-stack`, in
+  the own checks) leave 58.5 ps (ASAP7) and 0.225 ns (IHP) of hold slack at the fast corner, which is the skew
+  between neighbours that the chain tolerates.
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
   661b77a), the testbench (ten runs), coverage and mutants on both levels.
 * `make ci` passed in a fresh clone with an empty HOME on commit 18a1d47, in 20 minutes.
@@ -81,8 +84,8 @@ Open:
   routing stage's script and reroute both levels.
 * The IHP grid has no Metal5 straps, because `pdngen` stops with PDN-0179 when they are added. Its static drop is
   0.09% without them.
-* Flat timing of two abutted instances through the chain ports has not been run. The Liberty check compares the
-  functional mode only, and leaves the clock pins' pulse-width arcs out.
+* The Liberty check compares the functional mode only, and leaves the clock pins' pulse-width arcs out. The flat
+  timing of an abutted pair covers the chain in the functional mode only.
 * ASAP7 hold closes at FF with 0.4 ps to spare.
 * Region guides are written in `flow/global_place.tcl` but not applied. The placer follows the west-to-east flow.
 * Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
