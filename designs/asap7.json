@@ -41,7 +41,8 @@
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=meet"
+      "+test=meet",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

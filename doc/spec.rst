@@ -229,8 +229,9 @@ banks. At edge ``A``, with every right-hand side taken as it stood just before `
 #. the active bank is loaded from the staged bank
 #. the activation count increments (16 bits, wrapping) to its new value ``N``
 #. if no report is leaving (see `Report chain`_), the staged bank is loaded from the shadow bank, each rail as
-   ``max(-2047, min(2047, rnd(C, 8)))``, and the report register is loaded with the tag ``N + 1`` and the six
-   postcursor taps ``P_j >>> 8``, and the report starts to leave
+   ``max(-2047, min(2047, rnd(C, 8)))``, and the report register is loaded with the tag ``N + 1`` (16 bits, so the
+   activation that brings the count to 65535 sends tag 0) and the six postcursor taps ``P_j >>> 8``, and the report
+   starts to leave
 #. if a report is still leaving, the new report is dropped, the sticky report overrun flag is set and the staged bank
    keeps its contents. The count advances in both cases.
 
@@ -367,7 +368,8 @@ reset takes its reset value at edge ``f + 1``, so outputs hold their reset value
 within the synchronizer's setup window before ``f``, all of this happens one edge later. A symbol sampled at
 edge ``f`` may be accepted but is lost with the rest of the pipeline. No symbol is accepted at ``f + 1 .. r + 2``, and
 a symbol offered at edge ``r + 3`` is accepted. Strobes and chain words are forwarded throughout. With ``test_mode``
-high the synchronizer is bypassed and ``rst_n`` acts at the next edge.
+high the synchronizer is bypassed and ``rst_n`` acts at the next edge, so the domain is in reset at edges ``f + 1`` to
+``r`` and a symbol offered at edge ``r + 1`` is accepted.
 
 The minimum low time covers the synchronizer, the distribution register, the latch of every clock gate (which the
 reset opens) and the fabric side's two-flop view of the compute domain's ready flag, so that a transfer waiting on the
@@ -517,4 +519,10 @@ cell on IHP. The flow sizes the outline again from the synthesized area with the
 
 On ASAP7, M8 runs parallel to M6 and M9 parallel to M5, so the mesh reaches the lower straps only through via stacks
 with a landing on M7. M7 carries only those landings, on a fixed pitch aligned with the M5 straps, and the LEF shows
-them as obstructions. The static IR drop is at most 3% on each of ``VDD`` and ``VSS``, fed from the block pins.
+them as obstructions.
+
+On IHP, Metal5 runs parallel to the Metal1 rails, so the rails reach TopMetal1 through via stacks and the Metal5
+straps (2 um wide, one pair every ten rows) join the grid only at their crossings with TopMetal1. Each Metal5 strap
+is centred on a rail of its own net, which keeps it clear of the other net's via stacks.
+
+The static IR drop is at most 3% on each of ``VDD`` and ``VSS``, fed from the block pins.

@@ -69,8 +69,11 @@ Closed:
 * Two abutted instances timed flat through the chain from the hand-off netlist and SPEF (`make check-stack`, in
   the own checks) leave 58.5 ps (ASAP7) and 0.225 ns (IHP) of hold slack at the fast corner, which is the skew
   between neighbours that the chain tolerates.
+* The bench reaches `RX_OVERRUNS` saturation and its clears, the `ACT_COUNT` wrap with its report tags (run
+  `counters`) and the `test_mode` reset bypass (run `reset_compute`). Each of the three was seen to fail on a planted
+  fault in `tests/cases/bad/rtl/`. Branch coverage is 97.967% on both levels.
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
-  661b77a), the testbench (ten runs), coverage and mutants on both levels.
+  661b77a), the testbench (eleven runs), coverage and mutants on both levels.
 * `make ci` passed in a fresh clone with an empty HOME on commit 18a1d47, in 20 minutes.
 
 Open:
@@ -94,7 +97,6 @@ Open:
   use), reset enables of the report register, an LMS valid flag and a delay-line entry (each visible only after a
   reset shorter than its minimum), an out-of-range FFE select index that Verilator truncates, and a bit of the
   postcursor's lower saturation compare that cannot move a value across its threshold.
-* The bench does not reach `RX_OVERRUNS` saturation, the `ACT_COUNT` wrap, or the `test_mode` reset bypass.
 * The idle power check takes every pin at a duty of one half and leaves glitch power out.
 
 ## Tools
