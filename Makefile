@@ -22,14 +22,16 @@ $(STAGES):
 $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 	$(MAKE) --no-print-directory KIT=$(notdir $@) $(patsubst %/,%,$(dir $@))
 
-# Whole sign-off of both levels and the own checks; every level must reach its final database and GDS first
-.PHONY: signoff
-signoff: views
+# Whole sign-off of both levels and the own checks. Each level starts once its own views are built, and a miss
+# on one level still lets the other run to its end.
+.PHONY: signoff $(addprefix signoff-,$(KITS))
+signoff:
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(KIT))
+
+$(addprefix signoff-,$(KITS)): signoff-%: views/%
 	status=0; \
-	for kit in $(KITS); do \
-	  signoff run signoff/glendive_$$kit.toml --out build/signoff/glendive_$$kit || status=1; \
-	  $(MAKE) --no-print-directory KIT=$$kit own-checks || status=1; \
-	done; \
+	signoff run signoff/glendive_$*.toml --out build/signoff/glendive_$* || status=1; \
+	$(MAKE) --no-print-directory KIT=$* own-checks || status=1; \
 	exit $$status
 
 # The test command: function checks while both levels are placed, then the early sign-off and the floorplan check
