@@ -185,18 +185,22 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	$(ORFS) do-gds > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Hand-off views: LEF, netlist, constraints by mode, and SPEF and Liberty for each corner, every
-# corner in a session of its own
+# Hand-off views: LEF, netlist, constraints by mode, SPEF for each corner and Liberty for each corner and
+# mode, every one in a session of its own. The functional mode writes the SPEF that the shift mode reads.
 VIEWS := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 views: $(VIEWS)/glendive.lef
 
 $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/views.tcl flow/views_constraints.tcl \
 		flow/views_model.tcl flow/views_sdc.tcl $(TIMING)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" $(OPENROAD) flow/views.tcl \
-	    > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(LOG_DIR)/views_$${corner}_$$mode.log; \
+	    CORNER=$$corner MODE=$$mode KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" $(OPENROAD) flow/views.tcl \
+	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
 	cp $(BUILD_DIR)/final.gds $(VIEWS)/glendive.gds
 	cp $(BUILD_DIR)/final.v $(VIEWS)/glendive.v
@@ -220,12 +224,14 @@ check-power:
 	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(SPEF))
 check-reset:
 	scripts/reset_4state $(KIT)
-# Liberty views against the block's own boundary timing, at every view corner
+# Liberty views against the block's own boundary timing, at every view corner and mode
 check-liberty: $(BUILD_DIR)/kit_typ.libs
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" scripts/check_liberty $(KIT) $$corner --build $(BUILD_DIR) \
-	    --threads $(THREADS) || status=1; \
+	  for mode in $(VIEW_MODES); do \
+	    KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" scripts/check_liberty $(KIT) $$corner --mode $$mode \
+	      --build $(BUILD_DIR) --threads $(THREADS) || status=1; \
+	  done; \
 	done; \
 	exit $$status
 # Flat timing of two abutted instances through the chain, from the hand-off netlist and SPEF at every view corner

@@ -53,6 +53,10 @@ clock-to-output delays, which are the early ones. A top reads both::
     read_liberty glendive_slow.lib
     read_liberty -min glendive_slow_early.lib
 
+Scan shift has its own pair, ``glendive_CORNER_shift.lib`` and ``glendive_CORNER_shift_early.lib``, for a top
+that times its shift mode. They differ from the functional pair only at ``rst_n``, which ``test_mode`` takes past
+the synchronizer, so it gets a hold check as well as a setup check.
+
 The clock-to-output delays are written without OCV derates, so the top applies its own. The input checks hold the
 block's derated figures, since a top's derates do not reach check arcs. The arcs start at the macro's ``clk`` and
 ``hclk`` pins and include the macro's own clock tree. The SDC's port budgets instead count from the mean arrival at

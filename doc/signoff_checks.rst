@@ -38,7 +38,7 @@ database while the flow is being built and at ``final.odb`` for sign-off. Scratc
      - no wrong bit
      - no wrong bit
    * - ``check_liberty``
-     - setup and hold at every port, Liberty model against the layout, at each view corner
+     - setup and hold at every port, Liberty model against the layout, at each view corner and mode
      - 5 ps
      - 50 ps
    * - ``check_stack.tcl``
@@ -173,11 +173,15 @@ The SDC's port budgets count from the mean clock arrival at the block's register
 have. The model session is therefore given the flat session's arrival at each input and required time at each
 output, so the comparison is of the block's own part of each path. The offset between the two clocks is printed.
 The crossing bounds of the SDC name registers inside the block, so they are dropped in the model session (8 per
-run) and counted. Only the functional mode is compared, and the pulse-width arcs of the clock pins are not.
+run) and counted. Each view corner is checked in both modes, ``func`` against ``glendive_CORNER.lib`` and
+``shift`` against ``glendive_CORNER_shift.lib`` (``--mode shift``). The two models differ materially only at
+``rst_n``, which has a hold check in shift mode, where ``test_mode`` bypasses the synchronizer. Pulse-width arcs are
+not compared, because the timer reports no pulse-width check on either layout (``report_check_types
+-min_pulse_width`` prints nothing, even with ``set_min_pulse_width`` on ``clk``), so the views carry none.
 
 ::
 
-    scripts/check_liberty ihp slow          # or make KIT=ihp check-liberty for every view corner
+    scripts/check_liberty ihp slow --mode shift    # or make KIT=ihp check-liberty for every corner and mode
 
 The model that ``write_timing_model`` writes failed this check at every corner: it leaves the SDC's OCV derates out
 of the input checks (up to 145 ps on IHP), counts the clock latency against the ``rst_n`` and ``hresetn`` bounds

@@ -3,9 +3,9 @@
 # The model writer sets the SDC's derates aside and counts the capture clock latency against every input
 # check, even for a bound that ignores it, so the checks of the written file are replaced by the derated
 # figures of the layout. Checks are not derated in a top, so these figures stay as they are there.
-set liberty $views/glendive_$corners.lib
-set early_liberty $views/glendive_${corners}_early.lib
-set library glendive_${kit}_$corners
+set liberty $views/glendive_$corners$suffix.lib
+set early_liberty $views/glendive_$corners${suffix}_early.lib
+set library glendive_${kit}_$corners$suffix
 
 set input [open $liberty]
 set lines [split [read -nonewline $input] \n]

@@ -63,8 +63,8 @@ Closed:
 * The reset delay chain that closes shift-mode removal now sits beside the synchronizer. It had been placed at
   the die's far corner, because its location was given in database units where microns were expected. ASAP7 was
   signed off again with the fix.
-* The Liberty views (slow, typical and fast, each with an early twin for hold) match the layout's boundary timing
-  within 0.6 ps at every port (`scripts/check_liberty`). As `write_timing_model` writes them, they missed by up to
+* The Liberty views (slow, typical and fast, each with an early twin for hold, in modes `func` and `shift`) match
+  the layout's boundary timing within 0.6 ps at every port (`scripts/check_liberty`). As `write_timing_model` writes them, they missed by up to
   1.59 ns, so `flow/views_model.tcl` rewrites the input checks from the derated layout.
 * Two abutted instances timed flat through the chain from the hand-off netlist and SPEF (`make check-stack`, in
   the own checks) leave 58.5 ps (ASAP7) and 0.225 ns (IHP) of hold slack at the fast corner, which is the skew
@@ -87,7 +87,7 @@ Open:
   routing stage's script and reroute both levels.
 * The IHP grid has no Metal5 straps, because `pdngen` stops with PDN-0179 when they are added. Its static drop is
   0.09% without them.
-* The Liberty check compares the functional mode only, and leaves the clock pins' pulse-width arcs out. The flat
+* The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout. The flat
   timing of an abutted pair covers the chain in the functional mode only.
 * ASAP7 hold closes at FF with 0.4 ps to spare.
 * Region guides are written in `flow/global_place.tcl` but not applied. The placer follows the west-to-east flow.
@@ -111,7 +111,7 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages for both levels, or one with `KIT=asap7` or `KIT=ihp`; `final` ends with the GDS |
-| `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF, netlist, constraints of each mode, and SPEF and Liberty (with an early twin for hold) for the slow, typical and fast corners |
+| `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF, netlist, constraints of each mode, and SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make signoff` | every level to its views, then the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
