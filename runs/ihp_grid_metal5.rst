@@ -21,11 +21,26 @@ the rails as the one the rails must reach, finds whole bands of rails without it
 with further Metal5 straps. A second grid with ``-existing`` to add Metal5 afterwards is refused
 (``PDN-0188 Existing grid does not support adding Strap``).
 
-Decision
---------
+Decision at the time
+--------------------
 
-The grid is built with Metal1 rails and TopMetal1 straps only (4 um wide, 75.6 um pitch per net), as
-``flow/grid_ihp.tcl`` has it. ``check_power_grid`` passes on ``VDD`` and ``VSS``, and TopMetal2 stays
-free. The Metal5 straps of the plan are not built, and the static drop has not been computed for this
-grid yet. Both stay open: Metal5 would need its own vias written by script or a different
-connection order in ``pdngen``.
+The grid was built with Metal1 rails and TopMetal1 straps only (4 um wide, 75.6 um pitch per net), and the
+Metal5 straps of the plan were left open.
+
+Metal5 as a grid of its own
+---------------------------
+
+Two core grids for the one voltage domain are accepted. The first holds the rails and the TopMetal1 straps with
+the block pins, as before. The second holds the Metal5 straps and the same TopMetal1 straps, connected Metal5 to
+TopMetal1 only, so no rail looks for Metal5 and no channel is reported. ``pdngen`` merges the TopMetal1 straps of
+the two grids (19 shapes a net, as with one grid).
+
+The first placement of the straps, at an offset of 5 um, put each VDD strap edge to edge with a VSS rail, and a
+scan of the Metal5 shapes found 1,332 overlaps of a strap with the other net's via stacks. Centring each strap on a
+rail of its own net (VSS on the second rail of every ten, VDD five rails further on, both offsets taken from the
+row height) left no overlap and no shape of the other net within 0.3 um. ``check_power_grid`` passes on both
+nets. Each net has 18 or 19 Metal5 straps, 2 um wide on a 37.8 um pitch, with 342 (VDD) and 361 (VSS) TopVia1
+arrays at their crossings with TopMetal1.
+
+Placement was not changed by the new grid: all 38,832 instances of the placed database stood exactly where they
+had stood with the old grid.

@@ -106,8 +106,9 @@ strays:
 * on ASAP7 the banks sit between the FFE branches and the LMS engine (x 0.35 to 0.59), and the LMS
   engine lies south of the centre line (y 0.09 to 0.60).
 
-The guides of the plan are in ``flow/global_place.tcl`` and are applied to the units named in
-``GUIDED_UNITS``. They were not run yet, so their effect on timing is not known.
+The guides of the plan were written in ``flow/global_place.tcl`` and applied to the units named in
+``GUIDED_UNITS``. No run applied them, and the flow dropped the unused table and setting before the clean
+rebuild of both levels (see the clean sign-off record), so their effect on timing is not known.
 
 What is not checked here
 ------------------------

@@ -54,7 +54,6 @@ export PLACE_DENSITY = 0.66
 export TREE_BUFFER = BUFx4f_ASAP7_75t_L
 export TREE_FANOUT = 24
 export TREE_THRESHOLD = 64
-export GUIDED_UNITS =
 
 # Clock tree
 export ROOT_GATE_OFFSET = 2.0

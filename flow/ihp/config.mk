@@ -47,7 +47,6 @@ export TREE_BUFFER = sg13g2_buf_4
 # and the nets of 64 to 256 sinks sit on the postcursor's critical paths.
 export TREE_FANOUT = 8
 export TREE_THRESHOLD = 256
-export GUIDED_UNITS =
 
 # Clock tree
 export ROOT_GATE_OFFSET = 15.0

@@ -90,7 +90,6 @@ Open:
 * The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout. The flat
   timing of an abutted pair covers the chain in the functional mode only.
 * ASAP7 hold closes at FF with 0.4 ps to spare.
-* Region guides are written in `flow/global_place.tcl` but not applied. The placer follows the west-to-east flow.
 * Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
   (the specification leaves free whether an access taken before `hresetn` commits), the fabric-running term of
   the bridge's start condition stuck at 1 (the term is redundant, since the copy it enables is loaded again before
