@@ -234,10 +234,11 @@ check-liberty: $(BUILD_DIR)/kit_typ.libs
 	  done; \
 	done; \
 	exit $$status
-# Flat timing of two abutted instances through the chain, from the hand-off netlist and SPEF at every view corner
+# Flat timing of two abutted instances, through the chain in the functional mode and through the scan chains in
+# shift mode, from the hand-off netlist and SPEF at every view corner
 STACK_EXTRA ?=
 check-stack: $(BUILD_DIR)/kit_typ.libs
-	@mkdir -p $(BUILD_DIR)/check_stack
+	@mkdir -p $(addprefix $(BUILD_DIR)/check_stack/,$(VIEW_MODES))
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  case $$corner in \
@@ -245,13 +246,16 @@ check-stack: $(BUILD_DIR)/kit_typ.libs
 	    fast) libs="$(KIT_FAST_LIBS)" ;; \
 	    *) libs="$$(cat $(BUILD_DIR)/kit_typ.libs)" ;; \
 	  esac; \
-	  log=$(BUILD_DIR)/check_stack/$$corner.log; \
-	  KIT=$(KIT) CORNER=$$corner WORK=$(BUILD_DIR)/check_stack NETLIST=$(VIEWS)/glendive.v \
-	    SPEF=$(VIEWS)/glendive_$$corner.spef LIBS="$$libs" STACK_EXTRA=$(STACK_EXTRA) \
-	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_stack.tcl > $$log 2>&1; \
-	  rc=$$?; \
-	  grep -v '^Warning' $$log | tail -12; \
-	  grep -q "^check_stack $(KIT) $$corner: PASS" $$log && [ $$rc -eq 0 ] || { echo "check_stack $(KIT) $$corner: exit $$rc, see $$log"; status=1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(BUILD_DIR)/check_stack/$${corner}_$$mode.log; \
+	    KIT=$(KIT) CORNER=$$corner MODE=$$mode WORK=$(BUILD_DIR)/check_stack/$$mode NETLIST=$(VIEWS)/glendive.v \
+	      SPEF=$(VIEWS)/glendive_$$corner.spef LIBS="$$libs" STACK_EXTRA=$(STACK_EXTRA) \
+	      sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_stack.tcl > $$log 2>&1; \
+	    rc=$$?; \
+	    grep -v '^Warning' $$log | tail -12; \
+	    grep -q "^check_stack $(KIT) $$corner $$mode: PASS" $$log && [ $$rc -eq 0 ] \
+	      || { echo "check_stack $(KIT) $$corner $$mode: exit $$rc, see $$log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 # The floorplan targets are judged where CI judges them, on the globally placed database

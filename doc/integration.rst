@@ -26,22 +26,29 @@ Clocks
 ``clk`` must reach every instance of a column with the insertion delay of the macro's Liberty model (at most 350 ps
 on ASAP7 and 2.7 ns on IHP), balanced by the chip's tree. ``hclk`` is asynchronous to ``clk``.
 
-The chain across an abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``, on the
-layouts signed off at 772ef82 for ASAP7 and fc56106 for IHP). Its slack is the skew that the chip's tree may leave
-between neighbours:
+An abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``, on the layouts that
+``make signoff`` rebuilt from a clean checkout of df563fc): through the chain in the functional mode, and through
+the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving ``scan_in[i]`` of the lower
+one. The slack is the skew that the chip's tree may leave between neighbours:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - level, mode
      - lower instance's clock late (hold), fast corner
      - lower instance's clock early (setup), slow corner
-   * - ASAP7
+   * - ASAP7, func
      - 58.5 ps
      - 619 ps
-   * - IHP
-     - 0.225 ns
-     - 4.03 ns
+   * - ASAP7, shift
+     - 63.1 ps
+     - 9.31 ns
+   * - IHP, func
+     - 0.227 ns
+     - 4.02 ns
+   * - IHP, shift
+     - 0.355 ns
+     - 35.96 ns
 
 Timing models
 -------------

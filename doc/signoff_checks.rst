@@ -42,7 +42,8 @@ database while the flow is being built and at ``final.odb`` for sign-off. Scratc
      - 5 ps
      - 50 ps
    * - ``check_stack.tcl``
-     - setup and hold across the chain of two abutted instances, flat, at each view corner
+     - setup and hold across two abutted instances, flat, at each view corner: the chain in the functional mode,
+       the scan chains in shift mode
      - no negative slack
      - no negative slack
 
@@ -206,13 +207,24 @@ chip's tree may let the lower instance's clock lag, and the worst setup slack th
 ``STACK_EXTRA`` names a Tcl file that is sourced after the constraints, for example to add the chip's skew as
 uncertainty.
 
+In shift mode (``MODE=shift``) the top also joins each ``scan_out[i]`` of ``u_north`` to ``scan_in[i]`` of
+``u_south``, the way a chip may stitch a column's chains. Both clocks run at the shift period with the shift-mode
+setup uncertainty, ``test_mode`` is held high, and the eight scan bits take the place of the 23 chain bits. The
+timer passes no clock edge through an ASAP7 clock gate whose ``SE`` is held at 1, which left chain 0 with no path
+at all on the first try, so the scan enable pins of the scan flops are held high instead of the ``scan_en`` port,
+and the clock gates' scan enable stays free. The
+functional run leaves the scan ports open, so that its figures keep the loads that they were first judged with.
+
 ::
 
-    make KIT=asap7 check-stack      # every view corner, logs in build/asap7/check_stack/
+    make KIT=asap7 check-stack      # every view corner and mode, logs in build/asap7/check_stack/
 
-Only the functional mode is timed across the pair. The other ports of both instances are left open, so this check
-says nothing of paths that start or end outside the column.
+The other ports of both instances are left open, so this check says nothing of paths that start or end outside the
+column.
 
 The bad input is ``tests/cases/check_stack/skew_half_period.tcl``, a hold uncertainty of half a compute period.
 With it at the IHP fast corner every chain bit missed hold (worst -2.737 ns on ``rpt_in_data[8]``) and the script
-exited 1. A corner without a SPEF view ends in ``cannot run`` with exit 1.
+exited 1. A corner without a SPEF view ends in ``cannot run`` with exit 1. The shift mode's bad input is
+``tests/cases/check_stack/shift_skew_half_period.tcl``, a hold uncertainty of half a shift period on both clocks.
+With it at the ASAP7 fast corner every scan bit missed hold (worst -4.929 ns on ``scan_in[7]``) and the script
+exited 1.

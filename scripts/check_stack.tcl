@@ -1,13 +1,20 @@
-# Flat timing of two abutted glendive instances through the north-south chain, at one corner
+# Flat timing of two abutted glendive instances at one corner and mode: through the north-south chain in the
+# functional mode, through the scan chains in shift mode, each chain's scan_out of the upper instance driving the
+# same chain's scan_in of the lower one
+
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 proc fail {message} {
-  puts "check_stack $::env(KIT) $::env(CORNER): FAIL, $message"
+  puts "check_stack $::env(KIT) $::env(CORNER) $::mode: FAIL, $message"
   exit 1
 }
 
 if {[catch {
   set kit $::env(KIT)
   set corner $::env(CORNER)
+  if {$mode ni {func shift}} {
+    error "unknown mode $mode"
+  }
   set work $::env(WORK)
   foreach name [list $::env(NETLIST) $::env(SPEF) {*}$::env(LIBS)] {
     if {![file isfile $name]} {
@@ -17,7 +24,11 @@ if {[catch {
 
   # Column of two
   # The lower instance abuts the upper one pin to pin, so the chain nets of the top have no wire of their own.
+  # The scan chains join only in shift mode, so that the functional figures keep the loads they were judged with.
   set chain {frm rpt_valid rpt_first {rpt_pos 3} {rpt_data 15}}
+  if {$mode eq "shift"} {
+    lappend chain {scan 7}
+  }
   set wires {}
   set north {}
   set south {}
@@ -26,6 +37,8 @@ if {[catch {
     set port [string map {rpt_ rpt_%_} $name]
     if {$name eq "frm"} {
       set port frm_%
+    } elseif {$name eq "scan"} {
+      set port scan_%
     }
     lappend wires "  wire [expr {$high eq "" ? "" : "\[$high:0\] "}]$name;"
     lappend north ".[string map {% out} $port]($name)"
@@ -55,16 +68,38 @@ if {[catch {
 
   # Constraints of the pair
   # The numbers are the block's own, from the kit's constraint file.
+  # Shift mode runs both clocks at the shift period with the test pins high, as the block's shift constraints do.
   source constraints/$kit.tcl
-  create_clock -name clk -period $clk_period [get_ports clk]
-  create_clock -name hclk -period $hclk_period [get_ports hclk]
+  if {$mode eq "shift"} {
+    create_clock -name clk -period $shift_period [get_ports clk]
+    create_clock -name hclk -period $shift_period [get_ports hclk]
+    set_clock_uncertainty -setup $setup_uncertainty(shift) [all_clocks]
+    set test_pins 1
+  } else {
+    create_clock -name clk -period $clk_period [get_ports clk]
+    create_clock -name hclk -period $hclk_period [get_ports hclk]
+    set_clock_uncertainty -setup $setup_uncertainty(clk) [get_clocks clk]
+    set test_pins 0
+  }
   set_clock_groups -asynchronous -group clk -group hclk
-  set_clock_uncertainty -setup $setup_uncertainty(clk) [get_clocks clk]
-  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
   set_propagated_clock [all_clocks]
   set_input_transition 0 [get_ports {clk hclk}]
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis $test_pins [get_ports test_mode]
+  if {$mode eq "shift"} {
+    # The timer passes no clock edge through an ASAP7 clock gate whose SE is held at 1, which would leave the
+    # registers behind the gates untimed. Shift mode therefore holds high the scan enable of each scan flop and
+    # leaves the clock gates' scan enable free, which passes the clock as a held gate does.
+    set scan_flop [dict get {asap7 {SDF* SE} ihp {sg13g2_sdf* SCE}} $kit]
+    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ [lindex $scan_flop 0]" *] \
+      -filter "name == [lindex $scan_flop 1]"]
+    if {[llength $enables] == 0} {
+      error "no scan enable pin of a scan flop found"
+    }
+    set_case_analysis 1 $enables
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 
@@ -79,6 +114,13 @@ if {[catch {
 
 # Worst path through each chain bit
 # A net of the top spans the hierarchy and is no -through point for the timer, so the lower instance's pin is used.
+if {$mode eq "shift"} {
+  set through {u_south/scan_in*}
+  set bits 8
+} else {
+  set through {u_south/frm_in u_south/rpt_in_*}
+  set bits 23
+}
 proc ns {seconds} {
   format %.4f [expr {$seconds * 1e9}]
 }
@@ -86,7 +128,7 @@ proc ns {seconds} {
 set results {}
 if {[catch {
   set pins {}
-  foreach pin [get_pins {u_south/frm_in u_south/rpt_in_*}] {
+  foreach pin [get_pins $through] {
     lappend pins [get_full_name $pin]
   }
   foreach pin [lsort -dictionary $pins] {
@@ -109,8 +151,8 @@ if {[catch {
 } message]} {
   fail "cannot run: $message"
 }
-if {[llength $results] != 2 * 23} {
-  fail "cannot run: [llength $results] results for 23 chain bits"
+if {[llength $results] != 2 * $bits} {
+  fail "cannot run: [llength $results] results for $bits chain bits"
 }
 
 # Four worst of each check
@@ -130,5 +172,5 @@ set summary "worst setup [ns [lindex $worst(setup) 2]] ns ([lindex $worst(setup)
 if {[lindex $worst(setup) 2] < 0 || [lindex $worst(hold) 2] < 0} {
   fail $summary
 }
-puts "check_stack $kit $corner: PASS, 23 chain bits, $summary"
+puts "check_stack $kit $corner $mode: PASS, $bits chain bits, $summary"
 exit 0
