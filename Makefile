@@ -163,9 +163,9 @@ $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD_DIR)/5_grid.odb f
 $(eval $(call stage,place,flow/place.tcl,$(BUILD_DIR)/6_global_place.odb flow/repair_setup.tcl flow/report.tcl $(TIMING),place.odb))
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD_DIR)/place.odb flow/repair_setup.tcl flow/early_clock.tcl flow/reset_delay.tcl flow/report.tcl $(TIMING),cts.odb))
 $(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/repair_setup.tcl flow/report.tcl $(TIMING),grt.odb))
-$(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb $(TIMING),route.odb))
+$(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb flow/antenna_rounds.tcl $(TIMING),route.odb))
 $(eval $(call stage,extract,flow/extract.tcl,$(BUILD_DIR)/route.odb,route.spef))
-$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/reset_delay.tcl flow/eco_size.tcl $(TIMING),eco.odb))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/reset_delay.tcl flow/eco_size.tcl flow/antenna_rounds.tcl $(TIMING),eco.odb))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb
@@ -193,7 +193,7 @@ VIEW_MODES := func shift
 views: $(VIEWS)/glendive.lef
 
 $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/views.tcl flow/views_constraints.tcl \
-		flow/views_model.tcl flow/views_sdc.tcl $(TIMING)
+		flow/views_model.tcl flow/views_sdc.tcl flow/views_antenna.py $(TIMING)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
@@ -208,6 +208,9 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/vie
 	  MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
 	done
+	openroad -python -exit flow/views_antenna.py > $(LOG_DIR)/views_antenna.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_antenna.log; exit 1; }
+	grep '^views_antenna' $(LOG_DIR)/views_antenna.log
 	mv $(VIEWS)/glendive.lef.new $@
 
 # Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another

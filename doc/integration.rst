@@ -83,3 +83,17 @@ Power
 
 The macro has ``VDD`` and ``VSS`` pins on M9 (ASAP7) or TopMetal1 (IHP). M7 on ASAP7 is left to the chip except
 for the via landings that the LEF shows as obstructions, and TopMetal2 on IHP is left to the chip.
+
+Antennas
+--------
+
+On IHP, each signal pin of the LEF carries the antenna figures of the cells on its net inside the macro, so that a
+chip's router checks and repairs the nets that it routes to the macro: ``ANTENNAGATEAREA`` (with
+``ANTENNAMODEL OXIDE1``) is the gate area of every cell input on the net, and ``ANTENNADIFFAREA`` the diffusion of
+the cells that drive it, antenna diodes included. ``flow/views_antenna.py`` adds them to what ``write_abstract_lef``
+writes, from the cell LEF as the final database holds it. On the layout of the clean rebuild of the final commit
+they range from 0.1092 to 2.9016 um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has
+none. The macro's own wire between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip
+that checks a ratio close to its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The
+figures were read back from the LEF into a database, and no chip-level antenna check has been run on them. ASAP7
+has no antenna rules and its cells carry no antenna figures, so its LEF has none.

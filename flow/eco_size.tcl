@@ -113,13 +113,5 @@ filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  incr round
-  remove_fillers
-  repair_antennas
-  filler_placement $::env(ROUTE_FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $build/reports/eco_drc_$round.rpt -verbose 1
-}
-check_antennas -report_file $build/reports/eco_antennas.rpt
+source flow/antenna_rounds.tcl
+antenna_rounds eco

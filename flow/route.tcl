@@ -9,17 +9,7 @@ set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# Each round frees the filler for the diodes and routes again from the current wires
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  incr round
-  puts "antenna round $round"
-  remove_fillers
-  repair_antennas
-  filler_placement $::env(ROUTE_FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $build/reports/route_drc_$round.rpt -verbose 1
-}
-check_antennas -report_file $build/reports/route_antennas.rpt
+source flow/antenna_rounds.tcl
+antenna_rounds route
 
 write_db $build/route.odb

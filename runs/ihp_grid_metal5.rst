@@ -1,4 +1,4 @@
-IHP grid without Metal5 straps
+IHP grid and its Metal5 straps
 ==============================
 
 The IHP grid is meant to have Metal1 rails, straps on Metal5 and TopMetal1, and its block pins on
@@ -44,3 +44,12 @@ arrays at their crossings with TopMetal1.
 
 Placement was not changed by the new grid: all 38,832 instances of the placed database stood exactly where they
 had stood with the old grid.
+
+Result on the rebuilt level
+---------------------------
+
+The clean rebuild of df563fc (``clean_signoff.rst``) is the first routed IHP level with these straps. The sign-off
+command read a static drop of 0.0946% (1.135 mV) on the worst rail, against 0.09% on the layout without Metal5
+signed off at fc56106, so the straps did not lower the drop that sign-off reads. Worst setup slack moved from
++0.199 ns to +0.188 ns and hold from +0.039 ns to +0.041 ns, with the same cell area (636,161 um2). The old and new
+layouts were not compared net by net, so the share of these moves that comes from the straps is not known.
