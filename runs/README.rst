@@ -5,7 +5,9 @@ Each row is one run of the flow on one level, at the slow corner with 5% derates
 uncertainty from the flow SDC. Slack is in ps on ASAP7 and in ns on IHP, as each kit's Liberty gives
 it. Until the clock tree is built, clocks are ideal and hold is only indicative. Overflow and DRC are
 left empty until routing runs. The first five runs are at TAPS = 12 (ASAP7) and 8 (IHP), the later
-ones at 8 and 4. The records named in the last column say what each run decided.
+ones at 8 and 4. The records named in the last column say what each run decided. ``signoff.csv`` holds the main
+figures of the signed-off layouts, as ``signoff run --record`` writes them, and the sign-off command compares each
+later run with it.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,26 @@ ones at 8 and 4. The records named in the last column say what each run decided.
      - 0
      - 636,161 um2
      - ``ihp_setup_closure.rst``
+   * - clean checkout of df563fc, ``make signoff``
+     - asap7
+     - GDS, SIGNOFF PASS
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``clean_signoff.rst``
+   * - clean checkout of df563fc, ``make signoff`` (Metal5 straps)
+     - ihp
+     - GDS, SIGNOFF PASS
+     - +0.188 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 636,161 um2
+     - ``clean_signoff.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and

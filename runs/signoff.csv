@@ -20,11 +20,11 @@ glendive_ihp,core_area_um2,988530
 glendive_ihp,die_area_um2,1.02079e+06
 glendive_ihp,excepted_endpoints,334
 glendive_ihp,exceptions,16
-glendive_ihp,hold_slack_ns,0.039181
+glendive_ihp,hold_slack_ns,0.040989
 glendive_ihp,max_delays_ns,44.072
 glendive_ihp,period_ns,6.024
-glendive_ihp,power_mw,70.5852
-glendive_ihp,setup_slack_ns,0.199182
+glendive_ihp,power_mw,70.6329
+glendive_ihp,setup_slack_ns,0.187943
 glendive_ihp,synth_cells,37170
 glendive_ihp,throughput_mbaud,41.5007
 glendive_ihp,timed_endpoints,17221

@@ -16,23 +16,23 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ## Targets and results
 
-Both levels are signed off. ASAP7 figures come from the whole sign-off run on commit 772ef82 (RTL frozen at
-661b77a), and IHP figures from the whole sign-off run of its fifth pass on commit fc56106. Each ended in SIGNOFF PASS
-(`runs/asap7_signoff.rst`, `runs/ihp_setup_closure.rst`). Slack is at the slow corner with 5% derates and 3% setup
+Both levels are signed off. The figures come from `make signoff` run from a clean checkout of df563fc (RTL frozen
+at 661b77a): both levels rebuilt to GDS and views, and each whole sign-off run ended in SIGNOFF PASS
+(`runs/clean_signoff.rst`). Slack is at the slow corner with 5% derates and 3% setup
 uncertainty, and parasitics are extracted from the final layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
 |---|---|---|---|---|
 | throughput (`FIGURE symbol_cycles`) | 4 cycles, 250 Mbaud | 4, 250 Mbaud | 4 cycles, 41.5 Mbaud | 4, 41.5 Mbaud |
-| setup slack, func, slow corner | 0 | +11.8 ps | 0 | +0.199 ns |
-| hold slack, worst mode and corner | 0 | +0.4 ps (func, FF) | 0 | +39.2 ps (fast) |
-| clk insertion delay, slow corner (`check_clock`) | 350 ps | 286.9 ps | 2.7 ns | 1.943 ns |
-| clk skew, slow corner (`check_clock`) | 80 ps | 27.8 ps | 0.6 ns | 0.507 ns |
-| port registers from the mean arrival (`check_clock`) | 40 ps | 8.7 ps | 250 ps | 147 ps |
+| setup slack, func, slow corner | 0 | +11.8 ps | 0 | +0.188 ns |
+| hold slack, worst mode and corner | 0 | +0.4 ps (FF) | 0 | +41.0 ps (fast) |
+| clk insertion delay, slow corner (`check_clock`) | 350 ps | 286.9 ps | 2.7 ns | 1.946 ns |
+| clk skew, slow corner (`check_clock`) | 80 ps | 27.8 ps | 0.6 ns | 0.508 ns |
+| port registers from the mean arrival (`check_clock`) | 40 ps | 8.7 ps | 250 ps | 148 ps |
 | SLVT share of cells (`check_vt`) | 25% | 23.5% | | one flavour |
 | idle power over workload power (`check_power_ratio`) | 15% | 9.78% | 15% | 13.39% |
-| workload power, typical corner (sign-off) | | 20.62 mW | | 70.59 mW |
-| static IR drop per rail (sign-off) | 3% | 0.40% | 3% | 0.09% |
+| workload power, typical corner (sign-off) | | 20.62 mW | | 70.63 mW |
+| static IR drop per rail (sign-off) | 3% | 0.40% | 3% | 0.095% |
 | routing, antennas, DRC, LVS (sign-off) | clean | clean | clean | clean |
 | Liberty views against the layout, every corner (`check_liberty`) | 5 ps | 0.5 ps | 50 ps | 0.6 ps |
 | utilization after global placement (`check_floorplan`) | 58% | 59.6% | 58% | 58.8% |
@@ -40,7 +40,7 @@ uncertainty, and parasitics are extracted from the final layout.
 | die, 2:1 | | 150.12 x 75.06 um | | 1428.84 x 714.42 um |
 | cells at synthesis (planned) | 46,000 | 50,613 | 29,000 | 37,170 |
 | cell area of the final layout | | 6,640 um2 | | 636,161 um2 |
-| line and branch coverage | 90% | 99.9%, 97.6% | 90% | 99.9%, 97.6% |
+| line and branch coverage | 90% | 99.9%, 98.0% | 90% | 99.9%, 98.0% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 18 |
 
 Hold on IHP is the sign-off command's worst over both modes and every corner. The clock rows are the project's
@@ -52,44 +52,48 @@ sets a transition limit on clock paths, so the own clock-slew measure does not a
 
 Closed:
 
-* Both levels are signed off. The whole `signoff run` (every group, modes `func` and `shift`, every corner) gave
-  SIGNOFF PASS for `glendive_asap7` on 772ef82 and for `glendive_ihp` on fc56106, with `signoff/pending` empty,
-  and the own checks pass on both (clock, SLVT on ASAP7, scan shift, four-state reset, floorplan, idle power and
-  the Liberty views).
+* `make signoff` rebuilds both levels from a clean checkout in one go: a fresh clone of df563fc with an empty
+  `build/` went from synthesis to GDS, views, the whole `signoff run` (every group, modes `func` and `shift`, every
+  corner) and the own checks in 1 h 50 min, and both levels ended in SIGNOFF PASS with `signoff/pending` empty
+  (`runs/clean_signoff.rst`). The clone lay outside the project's folder, so the lock group was N/A there; the
+  whole runs repeated from the project's checkout on the same layouts passed with the lock compared.
+* The own checks pass on both levels: clock, SLVT on ASAP7, scan shift, four-state reset, floorplan, idle power,
+  the Liberty views and the abutted pair.
+* The IHP grid has its Metal5 straps, as a second core grid joined to the TopMetal1 straps
+  (`runs/ihp_grid_metal5.rst`); `pdngen` had stopped with PDN-0179 while they shared the rails' grid. Sign-off reads
+  0.095% of static drop on the rebuilt layout, against 0.09% without the straps.
 * The IHP level closed setup in five passes (`runs/ihp_setup_closure.rst`). The first missed by 0.867 ns. Wire
   estimates scaled as sign-off scales its extraction, `sg13g2_buf_1` kept out of repair, rebuffer chains removed
   at the clock tree and an earlier clock for the postcursor and LMS select registers brought it to -0.046 ns. An
-  ECO stage that times the routed SPEF with sign-off's capacitance scaling then resized four gates, for +0.199 ns.
-* The reset delay chain that closes shift-mode removal now sits beside the synchronizer. It had been placed at
-  the die's far corner, because its location was given in database units where microns were expected. ASAP7 was
-  signed off again with the fix.
+  ECO stage that times the routed SPEF with sign-off's capacitance scaling then resized four gates, for +0.199 ns
+  (+0.188 ns with the Metal5 straps).
+* The reset delay chain that closes shift-mode removal sits beside the synchronizer. It had been placed at the die's
+  far corner, because its location was given in database units where microns were expected.
 * The Liberty views (slow, typical and fast, each with an early twin for hold, in modes `func` and `shift`) match
-  the layout's boundary timing within 0.6 ps at every port (`scripts/check_liberty`). As `write_timing_model` writes them, they missed by up to
-  1.59 ns, so `flow/views_model.tcl` rewrites the input checks from the derated layout.
-* Two abutted instances timed flat through the chain from the hand-off netlist and SPEF (`make check-stack`, in
-  the own checks) leave 58.5 ps (ASAP7) and 0.225 ns (IHP) of hold slack at the fast corner, which is the skew
-  between neighbours that the chain tolerates.
+  the layout's boundary timing within 0.6 ps at every port (`scripts/check_liberty`). As `write_timing_model`
+  writes them, they missed by up to 1.59 ns, so `flow/views_model.tcl` rewrites the input checks from the derated
+  layout. Each corner's view is written in a session of its own.
+* The IHP LEF gives each signal pin the gate and diffusion areas of its cells (`flow/views_antenna.py`), which
+  `write_abstract_lef` leaves out, so that a chip's router can check the nets it routes to the macro
+  (`doc/integration.rst`).
+* Two abutted instances timed flat from the hand-off netlist and SPEF (`make check-stack`, in the own checks),
+  through the chain in the functional mode and through the scan chains in shift mode, leave at the fast corner
+  58.5 ps (func) and 63.1 ps (shift) of hold slack on ASAP7, and 0.227 ns and 0.355 ns on IHP: the skew between
+  neighbours that a column tolerates.
 * The bench reaches `RX_OVERRUNS` saturation and its clears, the `ACT_COUNT` wrap with its report tags (run
   `counters`) and the `test_mode` reset bypass (run `reset_compute`). Each of the three was seen to fail on a planted
   fault in `tests/cases/bad/rtl/`. Branch coverage is 97.967% on both levels.
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
   661b77a), the testbench (eleven runs), coverage and mutants on both levels.
-* `make ci` passed in a fresh clone with an empty HOME on commit 18a1d47, in 20 minutes.
+* `make ci` passed in a fresh clone with an empty HOME on commit df563fc, in 12 minutes.
 
 Open:
 
-* `make signoff` has not run from a clean checkout in one go. A clean clone of 772ef82 rebuilt both levels with
-  `make -j2 signoff` through global route, and both global-route databases were byte for byte those of the
-  stage-by-stage builds. It was stopped during detailed routing to free memory, after an ECO route running beside
-  it was killed for lack of memory (48 GB). By the stage times of these builds, the whole chain takes about five
-  hours.
-* Repeated code: the antenna rounds of `flow/route.tcl` and `flow/eco_size.tcl`. Sharing them would change the
-  routing stage's script and reroute both levels.
-* The IHP grid has no Metal5 straps, because `pdngen` stops with PDN-0179 when they are added. Its static drop is
-  0.09% without them.
-* The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout. The flat
-  timing of an abutted pair covers the chain in the functional mode only.
-* ASAP7 hold closes at FF with 0.4 ps to spare.
+* ASAP7 hold closes at FF with 0.4 ps to spare, on the scan path from `u_regs/lms_step[3]` to `lms_step[2]`. Timed
+  flat in a pair of instances, the same path keeps the same 0.4 ps, so the neighbour adds nothing to it.
+* The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout.
+* The IHP LEF's antenna figures leave out the macro's own wire between a pin and its cells, and no chip-level
+  antenna check has been run on them.
 * Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
   (the specification leaves free whether an access taken before `hresetn` commits), the fabric-running term of
   the bridge's start condition stuck at 1 (the term is redundant, since the copy it enables is loaded again before
@@ -110,7 +114,7 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages for both levels, or one with `KIT=asap7` or `KIT=ihp`; `final` ends with the GDS |
-| `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF, netlist, constraints of each mode, and SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
+| `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF (with antenna figures on IHP), netlist, constraints of each mode, and SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make signoff` | every level to its views, then the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
