@@ -27,7 +27,7 @@ Clocks
 on ASAP7 and 2.7 ns on IHP), balanced by the chip's tree. ``hclk`` is asynchronous to ``clk``.
 
 An abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``, on the layouts that
-``make signoff`` rebuilt from a clean checkout of df563fc): through the chain in the functional mode, and through
+``make signoff`` rebuilt from clean checkouts of df563fc and 9931198, which are the same): through the chain in the functional mode, and through
 the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving ``scan_in[i]`` of the lower
 one. The slack is the skew that the chip's tree may leave between neighbours:
 
@@ -91,7 +91,7 @@ On IHP, each signal pin of the LEF carries the antenna figures of the cells on i
 chip's router checks and repairs the nets that it routes to the macro: ``ANTENNAGATEAREA`` (with
 ``ANTENNAMODEL OXIDE1``) is the gate area of every cell input on the net, and ``ANTENNADIFFAREA`` the diffusion of
 the cells that drive it, antenna diodes included. ``flow/views_antenna.py`` adds them to what ``write_abstract_lef``
-writes, from the cell LEF as the final database holds it. On the layout of the clean rebuild of the final commit
+writes, from the cell LEF as the final database holds it. On the layout rebuilt from a clean checkout of 9931198
 they range from 0.1092 to 2.9016 um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has
 none. The macro's own wire between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip
 that checks a ratio close to its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The

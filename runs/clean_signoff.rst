@@ -227,3 +227,14 @@ Whole runs from the project's checkout
      - SIGNOFF PASS
      - 29
      - frozen, macros, rebuilt, levels, faults
+
+Second clean run, on 9931198
+----------------------------
+
+9931198 shares the antenna rounds of routing and the ECO in one procedure, adds the antenna figures to the IHP
+LEF and times the abutted pair in shift mode too. ``nice make -j2 signoff`` ran again in a fresh clone of it, in
+1 h 50 min (03:31 to 05:21), and ``make`` exited 0. Both whole runs ended in SIGNOFF PASS (lock N/A in the clone,
+as before), and every own check passed, the pair in both modes included. The routed and final databases of both
+levels are byte for byte those of the df563fc run, and the sign-off figures are equal to the last digit except the
+RTL simulation's wall time, so every figure above stands for 9931198 as well. The IHP LEF's antenna figures range
+from 0.1092 to 2.9016 um2 of gate area over the inputs; ``htrans[0]`` is read by no cell and has none.

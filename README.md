@@ -16,9 +16,10 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ## Targets and results
 
-Both levels are signed off. The figures come from `make signoff` run from a clean checkout of df563fc (RTL frozen
-at 661b77a): both levels rebuilt to GDS and views, and each whole sign-off run ended in SIGNOFF PASS
-(`runs/clean_signoff.rst`). Slack is at the slow corner with 5% derates and 3% setup
+Both levels are signed off. The figures come from `make signoff` run from clean checkouts of df563fc and of
+9931198 (RTL frozen at 661b77a), whose layouts are byte for byte the same: both levels rebuilt to GDS and views,
+and each whole sign-off run ended in SIGNOFF PASS (`runs/clean_signoff.rst`). Later commits change only records
+and documents. Slack is at the slow corner with 5% derates and 3% setup
 uncertainty, and parasitics are extracted from the final layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
@@ -52,10 +53,10 @@ sets a transition limit on clock paths, so the own clock-slew measure does not a
 
 Closed:
 
-* `make signoff` rebuilds both levels from a clean checkout in one go: a fresh clone of df563fc with an empty
-  `build/` went from synthesis to GDS, views, the whole `signoff run` (every group, modes `func` and `shift`, every
-  corner) and the own checks in 1 h 50 min, and both levels ended in SIGNOFF PASS with `signoff/pending` empty
-  (`runs/clean_signoff.rst`). The clone lay outside the project's folder, so the lock group was N/A there; the
+* `make signoff` rebuilds both levels from a clean checkout in one go: fresh clones of df563fc and of 9931198 with
+  an empty `build/` each went from synthesis to GDS, views, the whole `signoff run` (every group, modes `func` and
+  `shift`, every corner) and the own checks in 1 h 50 min, and both levels ended in SIGNOFF PASS with
+  `signoff/pending` empty (`runs/clean_signoff.rst`). The clone lay outside the project's folder, so the lock group was N/A there; the
   whole runs repeated from the project's checkout on the same layouts passed with the lock compared.
 * The own checks pass on both levels: clock, SLVT on ASAP7, scan shift, four-state reset, floorplan, idle power,
   the Liberty views and the abutted pair.
@@ -85,7 +86,7 @@ Closed:
   fault in `tests/cases/bad/rtl/`. Branch coverage is 97.967% on both levels.
 * The specification with its review, the reference model and its vector cases, the RTL at full size (frozen at
   661b77a), the testbench (eleven runs), coverage and mutants on both levels.
-* `make ci` passed in a fresh clone with an empty HOME on commit df563fc, in 12 minutes.
+* `make ci` passed in a fresh clone with an empty HOME on commits df563fc and 6054161, in 12 and 14 minutes.
 
 Open:
 
