@@ -95,5 +95,7 @@ writes, from the cell LEF as the final database holds it. On the layout rebuilt 
 they range from 0.1092 to 2.9016 um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has
 none. The macro's own wire between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip
 that checks a ratio close to its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The
-figures were read back from the LEF into a database, and no chip-level antenna check has been run on them. ASAP7
+figures were read back from the LEF into a database, and no chip-level antenna check has been run on them. The
+script stops the views with exit 1 when a LEF pin or a gate area is missing: given the LEF with ``frm_in`` cut out,
+it reported 231 pins given figures for 232 signal pins and failed. ASAP7
 has no antenna rules and its cells carry no antenna figures, so its LEF has none.
