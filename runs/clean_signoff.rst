@@ -238,3 +238,6 @@ as before), and every own check passed, the pair in both modes included. The rou
 levels are byte for byte those of the df563fc run, and the sign-off figures are equal to the last digit except the
 RTL simulation's wall time, so every figure above stands for 9931198 as well. The IHP LEF's antenna figures range
 from 0.1092 to 2.9016 um2 of gate area over the inputs; ``htrans[0]`` is read by no cell and has none.
+
+The whole runs were then made from the project's checkout at f09e052 on the layouts of this second run: SIGNOFF
+PASS for ``glendive_asap7`` (28 groups passed) and ``glendive_ihp`` (29), lock and record included.

@@ -56,8 +56,9 @@ Closed:
 * `make signoff` rebuilds both levels from a clean checkout in one go: fresh clones of df563fc and of 9931198 with
   an empty `build/` each went from synthesis to GDS, views, the whole `signoff run` (every group, modes `func` and
   `shift`, every corner) and the own checks in 1 h 50 min, and both levels ended in SIGNOFF PASS with
-  `signoff/pending` empty (`runs/clean_signoff.rst`). The clone lay outside the project's folder, so the lock group was N/A there; the
-  whole runs repeated from the project's checkout on the same layouts passed with the lock compared.
+  `signoff/pending` empty (`runs/clean_signoff.rst`). The clones lay outside the project's folder, so the lock
+  group was N/A there; the whole runs repeated from the project's checkout at f09e052 on the same layouts ended in
+  SIGNOFF PASS with the lock and the record compared.
 * The own checks pass on both levels: clock, SLVT on ASAP7, scan shift, four-state reset, floorplan, idle power,
   the Liberty views and the abutted pair.
 * The IHP grid has its Metal5 straps, as a second core grid joined to the TopMetal1 straps
