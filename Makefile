@@ -6,7 +6,7 @@ KIT ?= $(KITS)
 DESIGN_DIR ?= designs
 THREADS := 4
 
-STAGES := synth floorplan place cts grt route eco final views image ci-flow own-checks
+STAGES := synth floorplan place cts grt route eco final views handoff image ci-flow own-checks
 
 .PHONY: all $(STAGES) FORCE
 FORCE:
@@ -22,15 +22,15 @@ $(STAGES):
 $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 	$(MAKE) --no-print-directory KIT=$(notdir $@) $(patsubst %/,%,$(dir $@))
 
-# Whole sign-off of both levels and the own checks. Each level starts once its own views are built, and a miss
-# on one level still lets the other run to its end.
+# Whole sign-off of both levels and the own checks, with the release bars when RELEASE is set. Each level starts
+# once its own hand-off package is built, and a miss on one level still lets the other run to its end.
 .PHONY: signoff $(addprefix signoff-,$(KITS))
 signoff:
 	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(KIT))
 
-$(addprefix signoff-,$(KITS)): signoff-%: views/%
+$(addprefix signoff-,$(KITS)): signoff-%: handoff/%
 	status=0; \
-	signoff run signoff/glendive_$*.toml --out build/signoff/glendive_$* || status=1; \
+	signoff run signoff/glendive_$*.toml $(if $(RELEASE),--release) --out build/signoff/glendive_$* || status=1; \
 	$(MAKE) --no-print-directory KIT=$* own-checks || status=1; \
 	exit $$status
 
@@ -211,7 +211,24 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/vie
 	openroad -python -exit flow/views_antenna.py > $(LOG_DIR)/views_antenna.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_antenna.log; exit 1; }
 	grep '^views_antenna' $(LOG_DIR)/views_antenna.log
+	{ git rev-parse HEAD 2>/dev/null || echo "no git checkout"; \
+	  git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo "with uncommitted changes"; true; } \
+	  > $(VIEWS)/built_from.txt
 	mv $(VIEWS)/glendive.lef.new $@
+
+# Hand-off package of one product: the views in one folder, with the commit that built them
+HANDOFF := build/handoff/glendive_$(KIT)
+HANDOFF_FILES := glendive.gds glendive.lef glendive.v glendive_func.sdc glendive_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),glendive_$(corner).spef glendive_$(corner).lib glendive_$(corner)_early.lib \
+	  glendive_$(corner)_shift.lib glendive_$(corner)_shift_early.lib)
+handoff: $(VIEWS)/glendive.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF)/
+	{ echo "glendive_$(KIT) hand-off views"; \
+	  echo "built from commit $$(paste -sd ' ' $(VIEWS)/built_from.txt)"; \
+	  echo; \
+	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $(HANDOFF)/MANIFEST.txt
 
 # Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another
 LAYOUT ?= $(BUILD_DIR)/final.odb

@@ -42,7 +42,8 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=meet",
-      "+test=counters"
+      "+test=counters",
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",

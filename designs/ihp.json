@@ -42,7 +42,8 @@
       "+test=reset_fabric +hclk_ns=20",
       "+test=reset_both +hclk_ns=20",
       "+test=meet +hclk_ns=20",
-      "+test=counters +hclk_ns=20"
+      "+test=counters +hclk_ns=20",
+      "+test=idle +hclk_ns=20"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,8 @@
+# Idle power of the same layout, from the bench's idle run
+include = ["signoff/glendive_asap7.limits.toml", "signoff/glendive_asap7.common.toml"]
+
+# Between the idle run's FIGURE lines, after configuration and drain
+[power]
+workload = "test=idle"
+from_ns = "idle_from_ns"
+to_ns = "idle_to_ns"
