@@ -70,34 +70,41 @@ First review
      - serious
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the sign-off mode SDCs set case analysis. Chains
        are ordered within a gate subtree where possible.
-     - sign-off timing, hold in ``shift`` at the fast corner: +0.4 ps on ASAP7 and +0.0066 ns on IHP, both passing
-       (``runs/asap7_signoff.rst``, ``runs/ihp_signoff.rst``)
+     - sign-off timing, hold in ``shift`` at the fast corner: +0.4 ps on ASAP7 and +0.041 ns on IHP, both passing
+       on the clean rebuild of df563fc and 9931198 (run record *Both levels rebuilt from a clean checkout by make
+       signoff*)
    * - 9
      - On ASAP7, M8 runs parallel to M6 and M9 parallel to M5, so a mesh on M8 and M9 reaches the lower straps only
        through via stacks with landings on M7, which the plan had left empty.
      - blocking
-     - M7 carries only those landings, on a fixed pitch aligned with the M5 straps, shown in the LEF as obstructions.
-     - ``check_power_grid`` on both nets in the power-grid stage, and the floorplan check (435 via landings on M7
-       and nothing else), both passing
+     - M7 carries only those landings, on a fixed pitch aligned with the M5 straps.
+     - ``check_power_grid`` on both nets in the power-grid stage, and the floorplan check (378 via landings on M7
+       and nothing else, on the global placement of the clean rebuild), both passing. The hand-off LEF still
+       obstructs the whole of M7, not only the landings (*Integration notes*, Pins and layers)
    * - 10
      - The first outlines (113 x 57 um and 1,140 x 570 um) could not hold the planned cells at 58%. About 3,800 scan
        flops at 0.36 um2 and 0.09 um2 for each other cell fill 81% of the ASAP7 outline.
      - serious
      - Outlines of about 134 x 67 um and 1,230 x 615 um, sized again from the first synthesis with scan flops.
-     - area after the scan swap, and the floorplan check in CI (59.6% on ASAP7 and 58.8% on IHP, passing)
+     - area after the scan swap, and the floorplan check in CI (59.6% on ASAP7 and 58.8% on IHP, passing). The
+       signed-off dies are 150.12 x 75.06 um and 1428.84 x 714.42 um
    * - 11
      - Sign-off holds port registers within 50 ps (ASAP7) or 300 ps (IHP) of the mean clock arrival. With the input stage
        ungated at the clock entry and the outputs behind a root gate, 80 ps of skew put the input stage 65 ps early.
      - serious
      - Port registers hang on ungated leaves balanced with the gated ones, within 40 ps or 250 ps of the mean.
-     - port skew in sign-off timing at every corner, passing on both levels (13.5 ps on ASAP7).
-       ``scripts/check_clock.tcl`` on the final layouts gives 8.8 ps and 0.142 ns at the slow corner
+     - port skew in sign-off timing at every corner, passing on both levels (13.5 ps on ASAP7 and 0.145 ns on
+       IHP). The project's clock check on the final layouts of the clean rebuild gives 8.7 ps and 148 ps at the
+       slow corner
    * - 12
      - With 35% input and output delays, each side of an abutted chain path may take 65% of the period, so a pair that
        passes alone can fail together.
      - minor
      - The SDC sets the chain's delays at 65%, so each side stays within the 35% that its neighbour assumes.
-     - flat timing of two abutted instances at the slow corner, ``rpt_out_*`` into ``rpt_in_*`` (not run yet)
+     - flat timing of two abutted instances at every corner (``make check-stack``), ``frm_out`` and ``rpt_out_*``
+       into ``frm_in`` and ``rpt_in_*``, passing on both levels of the clean rebuild: setup slack at the slow corner
+       619 ps (ASAP7) and 4.02 ns (IHP), hold slack at the fast corner 58.5 ps and 0.227 ns (*Integration notes*,
+       Clocks)
 
 Second reading
 --------------

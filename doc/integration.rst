@@ -2,18 +2,133 @@ Integration notes
 =================
 
 Glendive is delivered as a hard macro for each product, with GDS, LEF, Liberty for every corner, the netlist and
-the constraints. This note says what the chip must provide around it.
+the constraints. This note says what the chip must provide around it. Its figures come from the layouts that
+``make signoff`` rebuilt from clean checkouts of df563fc and 9931198, which are byte for byte the same (run record
+*Both levels rebuilt from a clean checkout by make signoff*).
+
+Hand-off package
+----------------
+
+``make handoff`` leaves one folder per product, ``build/handoff/glendive_asap7/`` and
+``build/handoff/glendive_ihp/``. The files come from the commit that built them, which ``MANIFEST.txt`` names
+together with the SHA-256 of every file, so the files of one folder belong together and can be checked against
+it.
+
+.. list-table:: Files of one product
+   :header-rows: 1
+
+   * - file
+     - use
+     - corner
+     - mode
+   * - ``glendive.gds``
+     - layout, merged into the chip's GDS
+     -
+     -
+   * - ``glendive.lef``
+     - abstract for placement and routing: outline, pins, obstructions, and on IHP the pins' antenna figures
+     -
+     -
+   * - ``glendive.v``
+     - netlist of the final layout, without supply pins, for timing the macro flat with its SPEF
+     -
+     -
+   * - ``glendive_slow.spef``, ``glendive_typ.spef``, ``glendive_fast.spef``
+     - parasitics of the macro's nets, read with the netlist
+     - slow, typ, fast
+     - both
+   * - ``glendive_CORNER.lib``
+     - timing model with the late clock-to-output delays, the input checks and the clock-tree insertion
+     - slow, typ, fast
+     - ``func``
+   * - ``glendive_CORNER_early.lib``
+     - the same model with the early clock-to-output delays, for hold (``read_liberty -min``)
+     - slow, typ, fast
+     - ``func``
+   * - ``glendive_CORNER_shift.lib``, ``glendive_CORNER_shift_early.lib``
+     - the late and early models in scan shift
+     - slow, typ, fast
+     - ``shift``
+   * - ``glendive_func.sdc``, ``glendive_shift.sdc``
+     - the macro's own sign-off constraints of each mode, written for the netlist
+     - every corner
+     - one each
+   * - ``MANIFEST.txt``
+     - the commit that built the files and the SHA-256 of each
+     -
+     -
+
+Liberty and SDC use the kit's units, ps and fF on ASAP7 and ns and pF on IHP.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - ASAP7 cells
+     - IHP cells
+     - parasitics in the SPEF
+   * - slow
+     - SS, 0.63 V, 100 C
+     - ``slow_1p08V_125C``, 1.08 V, 125 C
+     - nominal extraction (sign-off scales capacitance by 1.12 on IHP)
+   * - typ
+     - TT, 0.70 V, 25 C
+     - ``typ_1p20V_25C``, 1.20 V, 25 C
+     - nominal extraction
+   * - fast
+     - FF, 0.77 V, 0 C
+     - ``fast_1p32V_m40C``, 1.32 V, -40 C
+     - nominal extraction (sign-off scales capacitance by 0.88 on IHP)
+
+The three SPEF files hold one and the same extraction of the final layout, made with the kit's OpenRCX rules, and
+differ only in their date line. Sign-off's own extraction gives the same figures, and it times ASAP7 with them at
+every corner. On
+IHP it reads them with the ``*C_UNIT`` line set to 1.12 PF at the slow corner and 0.88 PF at the fast one, and the
+hand-off files keep 1 PF. A chip that times the IHP macro flat at sign-off's RC corners should therefore read a copy
+of the SPEF changed in the same way.
 
 Stacking
 --------
 
 Instances stack in a column, eight high on ASAP7 and two high on IHP. The north and south chain pins share their x
 offsets, so an instance placed directly below another abuts it pin to pin and the chain needs no routing at the
-chip level. The head's ``frm_in`` and ``rpt_in_*`` are tied to 0, and the last instance's ``frm_out`` and
-``rpt_out_*`` go to the chip's report collector.
+chip level. The 23 chain pins of each edge are centred at 0.8 of the die's width, at a pitch of 0.432 um on ASAP7
+and 4.8 um on average on IHP (4.62 and 5.04 um in turn). The head's ``frm_in`` and ``rpt_in_*`` are tied to 0, and
+the last instance's ``frm_out`` and ``rpt_out_*`` go to the chip's report collector.
 
 Each instance of a column must be programmed with its own ``CHAIN_POS`` and with ``ACT_DELAY`` equal to
-``N - 1 - k`` for instance ``k`` of ``N`` (the head is instance 0), so that all instances activate on the same edge.
+``N - 1 - k`` for instance ``k`` of ``N`` (the head is instance 0). ``frm_out`` is ``frm_in`` registered once, so
+instance ``k`` samples the head's strobe ``k`` edges late, and its activation falls due ``1 + ACT_DELAY`` edges after
+that. With ``f`` the edge at which the head samples the strobe:
+
+.. list-table:: Programming of a column
+   :header-rows: 1
+
+   * - column
+     - instance ``k``
+     - ``CHAIN_POS``
+     - ``ACT_DELAY``
+     - strobe sampled at
+     - activation due at
+   * - eight high (ASAP7)
+     - 0, 1, ... 7
+     - 0, 1, ... 7
+     - 7, 6, ... 0
+     - ``f``, ``f + 1``, ... ``f + 7``
+     - ``f + 8`` on every instance
+   * - two high (IHP)
+     - 0, 1
+     - 0, 1
+     - 1, 0
+     - ``f``, ``f + 1``
+     - ``f + 2`` on both
+
+``CHAIN_POS`` only has to differ between the instances of a column (it has 4 bits), and the position in the column
+is the plain choice. Both registers and ``CTRL.ACT_EN`` reset to 0, so they are written after every compute reset,
+before the first strobe. Each instance still moves its activation past the edges ``k + 2`` to ``k + 4`` of its own
+accepted symbols (*Glendive specification*, Activation), so the instances activate on the same edge when they
+accept their symbols on the same edges.
+
 The collector sorts report words by ``rpt_out_pos``. A report is thirteen words, starting with the word that has
 ``rpt_out_first`` high, and its tag names the activation at which the far-end precoder must apply its taps.
 
@@ -23,13 +138,47 @@ instances is held in reset, and that instance sends nothing of its own.
 Clocks
 ------
 
-``clk`` must reach every instance of a column with the insertion delay of the macro's Liberty model (at most 350 ps
-on ASAP7 and 2.7 ns on IHP), balanced by the chip's tree. ``hclk`` is asynchronous to ``clk``.
+``clk`` and ``hclk`` enter at the west edge, and each drives a tree of the macro's own. The Liberty views give the
+insertion delay of each tree as the clock-tree-path arcs of its pin, counted from an edge of zero transition at the
+pin and without the SDC's derates. A chip tree that reads them balances the macro's registers against its own.
+Every instance of a column must get the same insertion delay, within the neighbour skew in the second table below.
+``hclk`` is asynchronous to ``clk`` and needs no balancing against it.
 
-An abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``, on the layouts that
-``make signoff`` rebuilt from clean checkouts of df563fc and 9931198, which are the same): through the chain in the functional mode, and through
-the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving ``scan_in[i]`` of the lower
-one. The slack is the skew that the chip's tree may leave between neighbours:
+.. list-table:: Insertion delay of the macro's trees, rising edge, functional views
+   :header-rows: 1
+
+   * - level, corner
+     - ``clk``, min to max
+     - ``hclk``, min to max
+   * - ASAP7, slow
+     - 205.3 to 241.6 ps
+     - 46.3 to 50.7 ps
+   * - ASAP7, typ
+     - 159.5 to 187.9 ps
+     - 36.0 to 39.6 ps
+   * - ASAP7, fast
+     - 134.1 to 160.6 ps
+     - 30.6 to 33.8 ps
+   * - IHP, slow
+     - 1.134 to 1.619 ns
+     - 0.341 to 0.351 ns
+   * - IHP, typ
+     - 0.748 to 1.085 ns
+     - 0.221 to 0.230 ns
+   * - IHP, fast
+     - 0.522 to 0.779 ns
+     - 0.155 to 0.164 ns
+
+The IHP shift views give the same figures. The ASAP7 shift views differ in ``clk`` alone, whose minimum is 7.3 to
+7.4 ps later and whose maximum at the slow corner is 237.0 ps. The specification holds the tree of ``clk`` to
+350 ps (ASAP7) and 2.7 ns (IHP) of insertion delay and to 80 ps and 0.6 ns of skew at the slow corner. The
+project's clock check measured 286.9 ps and 27.8 ps on ASAP7 and 1.946 ns and 0.508 ns on IHP on the final layouts,
+counted with the SDC's derates and the SDC's driver on the clock port, which the views leave out.
+
+An abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``): through the chain in the
+functional mode, and through the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving
+``scan_in[i]`` of the lower one. The pair reads the hand-off SPEF, so on IHP it is timed without sign-off's
+capacitance scaling. The slack is the skew that the chip's tree may leave between neighbours:
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +219,9 @@ block's derated figures, since a top's derates do not reach check arcs. The arcs
 the block's registers, which lies that much later than the pin (``make check-liberty`` prints the offset at each
 corner).
 
+Every view was written from the one unscaled extraction of the hand-off SPEF. On IHP the slow and fast views
+therefore do not carry sign-off's capacitance scaling, and how far that moves their arcs has not been measured.
+
 Resets
 ------
 
@@ -78,11 +230,188 @@ Resets
 ``rst_n`` rises, software polls ``BRIDGE.READY`` before it accesses compute registers. After reset the staged and
 active banks are zero, and the FFE uses coefficients loaded into the shadow bank from the second activation on.
 
+.. list-table:: Minimum low time at the functional periods
+   :header-rows: 1
+
+   * - reset
+     - rule
+     - ASAP7
+     - IHP
+   * - ``rst_n``
+     - 16 ``clk`` and 6 ``hclk`` periods, the longer
+     - 16 ns
+     - 120 ns
+   * - ``hresetn``
+     - 4 ``hclk`` periods
+     - 10 ns
+     - 80 ns
+
+Pins and layers
+---------------
+
+The signal pins lie on the edges that *Glendive interface* gives for each port, on one layer per pair of edges.
+The layers below are read from the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - ASAP7
+     - IHP
+   * - west
+     - clocks, resets, ``rx*``, AHB-Lite, test pins
+     - 149
+     - M4
+     - Metal3
+   * - east
+     - ``sym*``
+     - 37
+     - M4
+     - Metal3
+   * - north
+     - ``frm_in``, ``rpt_in_*``
+     - 23
+     - M5
+     - Metal2
+   * - south
+     - ``frm_out``, ``rpt_out_*``
+     - 23
+     - M5
+     - Metal2
+
+Inside the macro the signals use M1 to M6 on ASAP7 and Metal1 to Metal4 on IHP. The layout keeps one layer free
+for the chip's own routing over the macro. On IHP that is TopMetal2, which holds no shape of the macro, and the LEF
+obstructs Metal1 to TopMetal1 and leaves TopMetal2 open. On ASAP7 it is M7, which holds nothing but 378 via
+landings of the grid, each under an M8 strap and over an M5 strap of its net (the floorplan check on the global
+placement of the clean rebuild). The hand-off LEF, however, obstructs every layer from M1 to M9 over the whole
+die, M7 included, so a router that reads it routes nothing over the ASAP7 macro. A LEF that obstructs only the
+landings on M7 has not been written yet.
+
 Power
 -----
 
-The macro has ``VDD`` and ``VSS`` pins on M9 (ASAP7) or TopMetal1 (IHP). M7 on ASAP7 is left to the chip except
-for the via landings that the LEF shows as obstructions, and TopMetal2 on IHP is left to the chip.
+The supply pins are straps of the macro's top grid layer, running south to north over the core, with the ``VDD``
+and ``VSS`` straps alternating:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps per net
+     - width
+     - pitch per net
+     - ``VSS`` to ``VDD``
+   * - ASAP7
+     - M9
+     - 14
+     - 1.6 um
+     - 10.8 um
+     - 5.4 um
+   * - IHP
+     - TopMetal1
+     - 19
+     - 4 um
+     - 75.6 um
+     - 37.8 um
+
+The specification allows a static IR drop of 3% on each rail. Sign-off measured the macro's own share on the final
+layouts with the bench workload's power at the typical corner (20.62 mW on ASAP7, 70.63 mW on IHP), and it held
+every pin strap at the supply voltage along its whole length. The rest of the 3% is left for the chip's grid up to
+the pins:
+
+.. list-table:: Static IR drop (whole sign-off run on the layouts of 9931198)
+   :header-rows: 1
+
+   * - level, rail
+     - 3% of the supply
+     - drop inside the macro
+     - left to the chip
+   * - ASAP7, ``VDD``
+     - 21 mV of 0.70 V
+     - 2.81 mV (0.40%)
+     - 18.2 mV (2.60%)
+   * - ASAP7, ``VSS``
+     - 21 mV
+     - 2.57 mV (0.37%)
+     - 18.4 mV (2.63%)
+   * - IHP, ``VDD``
+     - 36 mV of 1.20 V
+     - 1.135 mV (0.095%)
+     - 34.9 mV (2.905%)
+   * - IHP, ``VSS``
+     - 36 mV
+     - 1.06 mV (0.088%)
+     - 34.9 mV (2.91%)
+
+The macro's share holds only when the chip's grid meets every strap along its length, as the analysis assumed, so
+each strap should be fed at many points rather than from its ends. No dynamic drop and no drop at the slow corner
+have been analysed.
+
+Test
+----
+
+The macro has eight scan chains. Chains 0 to 6 hold the compute domain on ``clk`` and chain 7 the fabric domain on
+``hclk``, so no chain crosses clocks. Sign-off covers two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1, which also takes ``rst_n`` past the reset synchronizer
+   * - ``scan_in[7:0]``
+     - driven to a steady value
+     - chain data, 40% of the shift period outside the macro
+   * - ``scan_out[7:0]``
+     - follows the last flop of each chain
+     - chain data, 40% of the shift period outside the macro
+   * - ``clk``, ``hclk``
+     - functional periods
+     - both at the shift period, 10 ns on ASAP7 and 40 ns on IHP
+   * - ``rst_n``, ``hresetn``
+     - as under Resets
+     - held high, with ``rst_n`` timed as a shift-mode input
+
+No capture mode (``scan_en`` low with ``test_mode`` high) is timed by sign-off.
+
+.. list-table:: Chains of the final layouts
+   :header-rows: 1
+
+   * - level
+     - chains 0 to 5
+     - chain 6
+     - chain 7
+     - scan flops
+   * - ASAP7
+     - 768 each, ``clk``
+     - 766, ``clk``
+     - 96, ``hclk``
+     - 5,470
+   * - IHP
+     - 593 each, ``clk``
+     - 589, ``clk``
+     - 96, ``hclk``
+     - 4,243
+
+The ASAP7 scan flop has only an inverted output, so every second flop of a chain holds its bit inverted and a chain
+of odd length inverts at ``scan_out``. Every chain of the final ASAP7 layout has even length, so no ``scan_out``
+inverts, and the IHP chains never invert. The scan shift check passed all eight chains on both layouts. The order
+and polarity of each chain's flops are in the flow's chain map (``scan_chains.txt``), which is not part of the
+hand-off package.
+
+The scan pins are on the west edge, so a column's chains are joined by the chip's routing, each ``scan_out[i]`` to
+``scan_in[i]`` of the instance below. The abutted pair was timed joined that way (the ``shift`` rows under Clocks).
+A joined chain is ``N`` times as long, so loading a column of eight on ASAP7 takes 6,144 shift cycles (61.4 us at
+10 ns), and a column of two on IHP 1,186 cycles (47.4 us at 40 ns).
 
 Antennas
 --------

@@ -106,7 +106,7 @@ PASS``.
 
 ::
 
-    scripts/check_power_ratio asap7 build/asap7/final.odb [--spef build/asap7/views/glendive.spef]
+    scripts/check_power_ratio asap7 build/asap7/final.odb [--spef build/asap7/views/glendive_typ.spef]
 
 Toggle counts give no time at each level, so every pin is taken at a duty of one half. That moves only
 state-dependent leakage and internal power. The simulation has no delays, so glitch power is left out. Outputs
@@ -114,10 +114,56 @@ left open (mostly the clock tree's dummy loads) take the activity that OpenSTA p
 
 The bad input is ``tests/cases/check_power_ratio/busy_idle.sv``, an idle stimulus that streams symbols with LMS
 and the postcursor estimator on, given to the script with ``--idle``. On the ASAP7 clock-tree database it failed
-with ``FAIL  idle power 17.54 mW is 82.84% of the workload's 21.17 mW, at most 15%``. On the clock-tree
-databases of both levels, with placement estimates and before the register interface's decode cycle was added,
-the check passed at 8.59% on ASAP7 (1.819 of 21.17 mW) and 13.34% on IHP (9.639 of 72.26 mW). Each level takes
-10 to 15 minutes, most of it in the two Verilator builds.
+with ``FAIL  idle power 17.54 mW is 82.84% of the workload's 21.17 mW, at most 15%``. On the layouts that
+``make signoff`` rebuilt from a clean checkout of 9931198 the check passed at 9.78% on ASAP7 (2.091 of 21.37 mW)
+and 13.39% on IHP (9.661 of 72.17 mW). Each level takes 10 to 15 minutes, most of it in the two Verilator builds.
+
+Idle power from the sign-off command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's power group also measures the idle case. Its workload is the testbench's ``idle`` run,
+given in ``signoff/glendive_KIT_idle.toml``, which holds the same limits and layout as the main configuration and
+counts activity only between the run's ``idle_from_ns`` and ``idle_to_ns`` figures (5,000 ``clk`` cycles). The
+command simulates the final netlist itself, with the SDC's clocks, drivers and loads and its own extraction at the
+typical corner, and takes from the simulation both each pin's toggle rate and the share of time that it spends
+at 1. ``make signoff`` runs it after the main configuration::
+
+    signoff run signoff/glendive_asap7_idle.toml --only power --out build/signoff/glendive_asap7_idle
+
+On the layouts rebuilt from 9931198, with the workload power of the whole sign-off run beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - idle, command
+     - workload, command
+     - ratio, command
+     - ratio, check_power_ratio
+   * - ASAP7
+     - 2.280 mW
+     - 20.62 mW
+     - 11.06%
+     - 9.78%
+   * - IHP
+     - 10.51 mW
+     - 70.63 mW
+     - 14.88%
+     - 13.39%
+
+The two methods differ by 1.3 and 1.5 points of the ratio, for two reasons. First, the own check takes every pin at
+a duty of one half. We set the command's own activity files to a duty of one half and ran its power script again:
+the idle figures fell to 2.091 mW on ASAP7 and 9.662 mW on IHP, within 0.01% of the own check's, and the workload
+figures to 20.38 mW and 69.85 mW. The real duties raise idle power by about 9% on both levels. On IHP all of it is
+internal power of the flip-flops (4.35 mW against 3.50 mW), whose clock-pin power in the kit's Liberty depends on
+the state of D and Q, and idle flops mostly hold a fixed state. On ASAP7 leakage rises from 0.135 to 0.249 mW,
+since its leakage is state-dependent too, and internal power by 0.074 mW. Second, the own check counts the workload
+from the first symbol offered, while the command counts the whole run, reset and register set-up included. That
+lowers the command's workload figure by 4.8% on ASAP7 and 3.3% on IHP, and so raises its ratio.
+
+The command's figures are the sounder ones, because they use the real duties. ``check_power_ratio`` stays in
+``make signoff`` as the check against the 15% limit. Both methods pass on both levels, but the command leaves IHP
+only 0.12 points under the limit.
 
 SLVT share (check_vt.tcl)
 -------------------------

@@ -477,7 +477,15 @@ Floorplan
 The die is a 2:1 rectangle, wide east-west, at 58% utilization. Data enters at the west edge and leaves at the east.
 The first outlines (about 134 x 67 um on ASAP7 and 1,230 x 615 um on IHP) come from about 3,800 scan flops at
 0.36 um2 and 0.09 um2 for each other cell on ASAP7, and about 2,800 scan flops at 63.5 um2 and 10 um2 for each other
-cell on IHP. The flow sizes the outline again from the synthesized area with the flops counted as their scan twins.
+cell on IHP. The flow sizes the outline again from the synthesized area with the flops counted as their scan twins,
+and on ASAP7 without the synthesized buffers (run record *ASAP7 die sized without the synthesized buffers*).
+
+The die area has an upper bound, set once the RTL was frozen. After global placement the floorplan check read the
+placed cells (taps and scan flops included) at 59.6% of the 10,786 um2 ASAP7 core and 58.8% of the 988,530 um2 IHP
+core, which is 6,429 um2 and 581,256 um2. At 58% those cells need a core of 11,084 um2 (148.9 x 74.4 um) on ASAP7
+and 1,002,166 um2 (1,415.7 x 707.9 um) on IHP. With the core margin of 1.08 um and 7.56 um on every side, the dies
+come to 11,572 um2 and 1,034,503 um2, so the bounds are 11,600 um2 and 1,035,000 um2. The routed dies of 150.12 x
+75.06 um (11,268 um2) and 1,428.84 x 714.42 um (1,020,792 um2) lie 2.6% and 1.4% inside them.
 
 .. list-table:: Regions (x from west, y from south, fractions of the die)
    :header-rows: 1
@@ -518,8 +526,9 @@ cell on IHP. The flow sizes the outline again from the synthesized area with the
      - rails Metal1, grid Metal5 and TopMetal1, block pins on TopMetal1
 
 On ASAP7, M8 runs parallel to M6 and M9 parallel to M5, so the mesh reaches the lower straps only through via stacks
-with a landing on M7. M7 carries only those landings, on a fixed pitch aligned with the M5 straps, and the LEF shows
-them as obstructions.
+with a landing on M7. M7 carries only those landings, on a fixed pitch aligned with the M5 straps, and the LEF
+should show them as the only obstructions on M7. The hand-off LEF of the clean rebuild does not yet do so, since it
+obstructs the whole of M7 (*Integration notes*, Pins and layers).
 
 On IHP, Metal5 runs parallel to the Metal1 rails, so the rails reach TopMetal1 through via stacks and the Metal5
 straps (2 um wide, one pair every ten rows) join the grid only at their crossings with TopMetal1. Each Metal5 strap

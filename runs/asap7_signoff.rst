@@ -132,8 +132,9 @@ Worst paths of the second run, one per mode, corner and check (``timing/MODE/COR
      - +0.4 ps, ``u_regs/lms_step[3]`` to ``u_regs/lms_step[2]``
 
 Hold closes with almost nothing to spare at FF. The flow repairs hold with a 5 ps margin on estimated parasitics,
-and extraction takes most of it back. A chip that abuts two instances loses a few more picoseconds in flat timing,
-which has not been run.
+and extraction takes most of it back. Flat timing of two abutted instances came later (``make check-stack``). On the
+clean rebuild of both levels it leaves 58.5 ps of hold at FF through the chain and 63.1 ps through the joined scan
+chains, and it times only the paths between the two instances (*Integration notes*, Clocks).
 
 The layout picture is ``glendive_asap7_final.png``.
 

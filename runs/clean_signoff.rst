@@ -1,5 +1,5 @@
 Both levels rebuilt from a clean checkout by ``make signoff``
-============================================================
+==============================================================
 
 ``make signoff`` was run in a fresh clone of df563fc, in a folder of its own with an empty ``build/``, as
 ``nice make -j2 signoff``. Every stage ran, from synthesis to GDS and views, then the whole ``signoff run`` and the
@@ -207,7 +207,8 @@ IHP 1.946 ns, 0.508 ns, 148 ps at slow), SLVT share 23.5% on ASAP7, scan shift t
 4,243 scan flops, none wrong), four-state reset, floorplan (utilization 59.6% and 58.8% after global placement),
 idle power 9.78% (ASAP7) and 13.39% (IHP) of the workload's, Liberty views within 0.6 ps of the layout at every
 corner and mode, and the abutted pair in the functional mode (hold at fast 58.5 ps and 0.227 ns). The pair's shift
-mode was added afterwards and run on these layouts from 1366996 (``doc/integration.rst``).
+mode was added afterwards and run on these layouts from 1366996 (hold at fast 63.1 ps and 0.355 ns, *Integration
+notes*, Clocks).
 
 Whole runs from the project's checkout
 --------------------------------------

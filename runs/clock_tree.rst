@@ -79,7 +79,9 @@ Not done
 
 * The ASAP7 insertion misses the limit by 0.7 ps at the slow corner (350.7 ps). A shorter trunk (root
   buffer nearer the pin, or ``BUFx16f`` at the root) should give the margin, and must be checked again
-  on the extracted layout.
+  on the extracted layout. On the final layout of the clean rebuild the clock check reads 286.9 ps
+  at SS (run record *Both levels rebuilt from a clean checkout by make signoff*).
 * Timing after the tree is read with placement parasitics. Extraction and the fast corner's figures
-  after routing are still to come.
+  after routing came with the first passes to GDS (run records *ASAP7 level to GDS and its whole
+  sign-off run* and *IHP level to GDS and its whole sign-off run*).
 * The idle-power effect of the root gates has not been measured.

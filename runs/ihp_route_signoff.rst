@@ -63,5 +63,6 @@ Next
 The decode needs its own cycle: ``core_regs`` registers the decoded word select and the bridge samples the read
 data one cycle later. The bridge already takes about ten ``hclk`` cycles per transfer against the sixteen that the
 interface allows, so the extra ``clk`` cycle changes no stated behaviour. The antenna nets need a repair pass after
-detailed routing, which the flow does not yet run. Not run here: the function, logic and deck groups, power and IR
-drop, since the level has no final database or GDS.
+detailed routing, which the flow did not yet run. Both came with the first passes to GDS (*ASAP7 level to GDS and
+its whole sign-off run*, Register interface, and *IHP level to GDS and its whole sign-off run*, Detailed routing).
+Not run here: the function, logic and deck groups, power and IR drop, since the level has no final database or GDS.

@@ -126,4 +126,5 @@ Next
 Setup repair at global route goes back on for IHP, with a margin. The trees on the select nets should be built
 of stronger buffers from placement on, for example by keeping ``sg13g2_buf_1`` out of placement's repair, since
 resizing them once routed needs cells that no longer fit. Each would need the IHP level placed and
-routed again, about three hours, which did not fit in this pass. The layout picture is ``glendive_ihp_final.png``.
+routed again, about three hours, which did not fit in this pass. Both are in the IHP settings from the second pass on
+(*IHP setup closure, second pass*). The layout picture is ``glendive_ihp_final.png``.

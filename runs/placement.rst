@@ -116,8 +116,9 @@ What is not checked here
 * ASAP7 utilization after placement is 56.2%, 1.8 points below the 58% that the die was sized for.
   The die is sized on the synthesized cell area with scan flops, and placement then removes more buffers
   than repair adds back on this kit. ``scripts/check_floorplan.tcl`` accepts -1 to +5 points, so this
-  item stands open for this level. Every other item of that check passes on both levels (pins and
-  their sides, the matched chain pins at 0.8 of the width, the M7 landings, TopMetal2 left free, and
-  the eight chains).
+  item stood open for this level until the die was sized without the synthesized buffers (run record
+  *ASAP7 die sized without the synthesized buffers*), and the clean rebuild reads 59.6%. Every other
+  item of that check passes on both levels (pins and their sides, the matched chain pins at 0.8 of the
+  width, the M7 landings, TopMetal2 left free, and the eight chains).
 * The tree-building step is not timing-aware: it balances by location only.
 * Hold is read with ideal clocks here and means little before the tree (see ``clock_tree.rst``).

@@ -61,7 +61,10 @@ Detailed routing
 IHP routed in about 70 minutes with 4 threads: 11,755 markers after the first pass, 15 in the
 stubborn-tile passes and none at the end (``build/ihp/route.odb``). ``check_antennas`` on the routed
 wires still finds 10 nets (11 pins) over the ratio, so antenna repair after detailed routing is still
-to be added. Timing has not been read on the routed layout.
+to be added. Timing has not been read on the routed layout. Both came later: the routed IHP level was
+timed in *Sign-off timing and layout checks on the routed IHP level*, and antenna rounds after detailed
+routing came with *IHP level to GDS and its whole sign-off run*.
 
 The ASAP7 detailed route was stopped after its first pass (15,696 markers, 35 minutes, 14 GB), since
-it would not have ended within the time of this run. Its global route is clean.
+it would not have ended within the time of this run. Its global route is clean. The first pass to GDS
+routed it to the end in about 75 minutes on 8 threads (*ASAP7 level to GDS and its whole sign-off run*).

@@ -1,4 +1,6 @@
 name,figure,value
+glendive_asap7,bench_idle_from_ns,3977
+glendive_asap7,bench_idle_to_ns,8977
 glendive_asap7,bench_symbol_cycles,4
 glendive_asap7,cell_area_um2,6640.32
 glendive_asap7,core_area_um2,10786.3
@@ -14,6 +16,8 @@ glendive_asap7,synth_cells,50613
 glendive_asap7,throughput_mbaud,250
 glendive_asap7,timed_endpoints,22141
 glendive_asap7,wire_length_um,216732
+glendive_ihp,bench_idle_from_ns,16403
+glendive_ihp,bench_idle_to_ns,46523
 glendive_ihp,bench_symbol_cycles,4
 glendive_ihp,cell_area_um2,636161
 glendive_ihp,core_area_um2,988530

@@ -58,4 +58,4 @@ We took the accepted value nearest the planned size on each product: TAPS = 8 on
 58,000 cells). The die at 58% follows from the cell area with scan flops: 156.6 x 78.3 um on ASAP7 and
 1,391 x 696 um on IHP in these runs. The final figures come from the flow's own runs and are in the run table.
 
-Not run here: placement and timing of the lower TAPS values (those are the flow's next runs), and TAPS = 16.
+Not run here: placement and timing of the lower TAPS values (run next, *Placement of both levels*), and TAPS = 16.
