@@ -313,6 +313,76 @@ later run with it.
      - 0
      - 636,161 um2
      - ``clean_signoff.rst``
+   * - clean checkout of 9931198, ``make signoff``
+     - asap7
+     - GDS, SIGNOFF PASS
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``clean_signoff.rst``
+   * - clean checkout of 9931198, ``make signoff``
+     - ihp
+     - GDS, SIGNOFF PASS
+     - +0.188 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 636,161 um2
+     - ``clean_signoff.rst``
+   * - whole sign-off with the outline bound, record short of the idle run's figures
+     - asap7
+     - sign-off, record fails
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``outline_goal_signoff.rst``
+   * - whole sign-off with the outline bound
+     - ihp
+     - SIGNOFF PASS
+     - +0.188 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 636,161 um2
+     - ``outline_goal_signoff.rst``
+   * - whole sign-off with the outline bound, idle figures recorded
+     - asap7
+     - SIGNOFF PASS
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``outline_goal_signoff.rst``
+   * - idle run as the power group's workload (2.280 mW, 11.06%)
+     - asap7
+     - power only
+     -
+     -
+     -
+     -
+     -
+     - 6,640 um2
+     - ``idle_power.rst``
+   * - idle run as the power group's workload (10.51 mW, 14.88%)
+     - ihp
+     - power only
+     -
+     -
+     -
+     -
+     -
+     - 636,161 um2
+     - ``idle_power.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
