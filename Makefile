@@ -22,8 +22,9 @@ $(STAGES):
 $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 	$(MAKE) --no-print-directory KIT=$(notdir $@) $(patsubst %/,%,$(dir $@))
 
-# Whole sign-off of both levels and the own checks, with the release bars when RELEASE is set. Each level starts
-# once its own hand-off package is built, and a miss on one level still lets the other run to its end.
+# Whole sign-off of both levels, the idle power of each and the own checks, with the release bars when RELEASE is
+# set. Each level starts once its own hand-off package is built, and a miss on one level still lets the other run
+# to its end.
 .PHONY: signoff $(addprefix signoff-,$(KITS))
 signoff:
 	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(KIT))
@@ -31,6 +32,7 @@ signoff:
 $(addprefix signoff-,$(KITS)): signoff-%: handoff/%
 	status=0; \
 	signoff run signoff/glendive_$*.toml $(if $(RELEASE),--release) --out build/signoff/glendive_$* || status=1; \
+	signoff run signoff/glendive_$*_idle.toml --only power --out build/signoff/glendive_$*_idle || status=1; \
 	$(MAKE) --no-print-directory KIT=$* own-checks || status=1; \
 	exit $$status
 
@@ -193,7 +195,7 @@ VIEW_MODES := func shift
 views: $(VIEWS)/glendive.lef
 
 $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/views.tcl flow/views_constraints.tcl \
-		flow/views_model.tcl flow/views_sdc.tcl flow/views_antenna.py $(TIMING)
+		flow/views_model.tcl flow/views_sdc.tcl flow/views_antenna.py flow/views_obstructions.py $(TIMING)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
@@ -211,6 +213,9 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/vie
 	openroad -python -exit flow/views_antenna.py > $(LOG_DIR)/views_antenna.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_antenna.log; exit 1; }
 	grep '^views_antenna' $(LOG_DIR)/views_antenna.log
+	openroad -python -exit flow/views_obstructions.py > $(LOG_DIR)/views_obstructions.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_obstructions.log; exit 1; }
+	grep '^views_obstructions' $(LOG_DIR)/views_obstructions.log
 	{ git rev-parse HEAD 2>/dev/null || echo "no git checkout"; \
 	  git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo "with uncommitted changes"; true; } \
 	  > $(VIEWS)/built_from.txt
@@ -225,15 +230,18 @@ handoff: $(VIEWS)/glendive.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF)/
+	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF)/glendive_scan_chains.txt
 	{ echo "glendive_$(KIT) hand-off views"; \
 	  echo "built from commit $$(paste -sd ' ' $(VIEWS)/built_from.txt)"; \
 	  echo; \
-	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $(HANDOFF)/MANIFEST.txt
+	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) glendive_scan_chains.txt; } > $(HANDOFF)/MANIFEST.txt
 
-# Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another
+# Own checks of what the sign-off command does not measure, on the final database unless LAYOUT names another.
+# SPEF holds % for the view corner.
 LAYOUT ?= $(BUILD_DIR)/final.odb
-SPEF ?= $(BUILD_DIR)/views/glendive.spef
-.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack own-checks
+SPEF ?= $(BUILD_DIR)/views/glendive_%.spef
+.PHONY: check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack \
+	check-liberty-use own-checks
 check-clock:
 	KIT=$(KIT) LAYOUT=$(LAYOUT) $(if $(SPEF),SPEF=$(SPEF)) openroad -no_init -exit -threads $(THREADS) scripts/check_clock.tcl
 check-vt:
@@ -241,7 +249,7 @@ check-vt:
 check-scan:
 	scripts/scan_shift $(KIT) $(LAYOUT) $(BUILD_DIR)/scan_chains.txt
 check-power:
-	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(SPEF))
+	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF)))
 check-reset:
 	scripts/reset_4state $(KIT)
 # Liberty views against the block's own boundary timing, at every view corner and mode
@@ -278,12 +286,26 @@ check-stack: $(BUILD_DIR)/kit_typ.libs
 	  done; \
 	done; \
 	exit $$status
+# Liberty views where a chip uses them, at every view corner and mode: in place of either instance of the abutted
+# pair, and at the west and east ports with a weaker driver and a heavier load than the SDC's
+check-liberty-use: $(BUILD_DIR)/kit_typ.libs
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" scripts/check_liberty_pair $(KIT) $$corner --mode $$mode \
+	      --build $(BUILD_DIR) --threads $(THREADS) || status=1; \
+	    KIT_TYP_LIBS="$$(cat $(BUILD_DIR)/kit_typ.libs)" scripts/check_liberty $(KIT) $$corner --mode $$mode --weak \
+	      --build $(BUILD_DIR) --work $(BUILD_DIR)/check_liberty_use/ports --threads $(THREADS) || status=1; \
+	  done; \
+	done; \
+	exit $$status
 # The floorplan targets are judged where CI judges them, on the globally placed database
 check-floorplan:
 	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/6_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 own-checks:
 	status=0; \
-	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack; do \
+	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack \
+	    check-liberty-use; do \
 	  $(MAKE) --no-print-directory KIT=$(KIT) LAYOUT=$(LAYOUT) SPEF=$(SPEF) $$check || status=1; \
 	done; \
 	exit $$status

@@ -79,8 +79,8 @@ First review
      - blocking
      - M7 carries only those landings, on a fixed pitch aligned with the M5 straps.
      - ``check_power_grid`` on both nets in the power-grid stage, and the floorplan check (378 via landings on M7
-       and nothing else, on the global placement of the clean rebuild), both passing. The hand-off LEF still
-       obstructs the whole of M7, not only the landings (*Integration notes*, Pins and layers)
+       and nothing else, on the global placement of the clean rebuild), both passing. The LEF obstructs only the
+       landings on M7 (``flow/views_obstructions.py``, 378 rectangles on the release rebuild)
    * - 10
      - The first outlines (113 x 57 um and 1,140 x 570 um) could not hold the planned cells at 58%. About 3,800 scan
        flops at 0.36 um2 and 0.09 um2 for each other cell fill 81% of the ASAP7 outline.

@@ -53,6 +53,11 @@ it.
      - the macro's own sign-off constraints of each mode, written for the netlist
      - every corner
      - one each
+   * - ``glendive_scan_chains.txt``
+     - chain map: for each of the eight chains its clock, length and pins, then each flop from ``scan_in`` with its
+       polarity
+     -
+     - ``shift``
    * - ``MANIFEST.txt``
      - the commit that built the files and the SHA-256 of each
      -
@@ -70,7 +75,7 @@ Liberty and SDC use the kit's units, ps and fF on ASAP7 and ns and pF on IHP.
    * - slow
      - SS, 0.63 V, 100 C
      - ``slow_1p08V_125C``, 1.08 V, 125 C
-     - nominal extraction (sign-off scales capacitance by 1.12 on IHP)
+     - nominal extraction, capacitance times 1.12 on IHP
    * - typ
      - TT, 0.70 V, 25 C
      - ``typ_1p20V_25C``, 1.20 V, 25 C
@@ -78,14 +83,13 @@ Liberty and SDC use the kit's units, ps and fF on ASAP7 and ns and pF on IHP.
    * - fast
      - FF, 0.77 V, 0 C
      - ``fast_1p32V_m40C``, 1.32 V, -40 C
-     - nominal extraction (sign-off scales capacitance by 0.88 on IHP)
+     - nominal extraction, capacitance times 0.88 on IHP
 
-The three SPEF files hold one and the same extraction of the final layout, made with the kit's OpenRCX rules, and
-differ only in their date line. Sign-off's own extraction gives the same figures, and it times ASAP7 with them at
-every corner. On
-IHP it reads them with the ``*C_UNIT`` line set to 1.12 PF at the slow corner and 0.88 PF at the fast one, and the
-hand-off files keep 1 PF. A chip that times the IHP macro flat at sign-off's RC corners should therefore read a copy
-of the SPEF changed in the same way.
+The three SPEF files hold one extraction of the final layout, made with the kit's OpenRCX rules, which are the
+same as sign-off's. ASAP7 has one set of rules for every corner, so its three files differ only in their date
+line. IHP's rules are nominal, and sign-off times the slow and fast corners with the capacitance 1.12 and 0.88
+times. The IHP files carry that spread in their ``*C_UNIT`` line (1.12 PF and 0.88 PF), so a chip that reads them
+as they are times the macro at sign-off's RC corners, and the Liberty views of each corner were written from them.
 
 Stacking
 --------
@@ -177,8 +181,8 @@ counted with the SDC's derates and the SDC's driver on the clock port, which the
 
 An abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``): through the chain in the
 functional mode, and through the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving
-``scan_in[i]`` of the lower one. The pair reads the hand-off SPEF, so on IHP it is timed without sign-off's
-capacitance scaling. The slack is the skew that the chip's tree may leave between neighbours:
+``scan_in[i]`` of the lower one. The pair reads the hand-off SPEF of each corner. The slack is the skew that the
+chip's tree may leave between neighbours:
 
 .. list-table::
    :header-rows: 1
@@ -214,13 +218,14 @@ that times its shift mode. They differ from the functional pair only at ``rst_n`
 the synchronizer, so it gets a hold check as well as a setup check.
 
 The clock-to-output delays are written without OCV derates, so the top applies its own. The input checks hold the
-block's derated figures, since a top's derates do not reach check arcs. The arcs start at the macro's ``clk`` and
+block's derated figures, since a top's derates do not reach check arcs. Each input check is a table over the
+transition at the pin, so that it follows the chip's own driver. The views were compared with the layout in an
+abutted pair, in either position, and at the west and east ports behind the kit's smallest buffer and with four
+times the SDC's load, and agreed within 5 ps (ASAP7) and 50 ps (IHP) at every corner and mode
+(``make check-liberty-use``). The arcs start at the macro's ``clk`` and
 ``hclk`` pins and include the macro's own clock tree. The SDC's port budgets instead count from the mean arrival at
 the block's registers, which lies that much later than the pin (``make check-liberty`` prints the offset at each
 corner).
-
-Every view was written from the one unscaled extraction of the hand-off SPEF. On IHP the slow and fast views
-therefore do not carry sign-off's capacitance scaling, and how far that moves their arcs has not been measured.
 
 Resets
 ------
@@ -285,9 +290,9 @@ Inside the macro the signals use M1 to M6 on ASAP7 and Metal1 to Metal4 on IHP. 
 for the chip's own routing over the macro. On IHP that is TopMetal2, which holds no shape of the macro, and the LEF
 obstructs Metal1 to TopMetal1 and leaves TopMetal2 open. On ASAP7 it is M7, which holds nothing but 378 via
 landings of the grid, each under an M8 strap and over an M5 strap of its net (the floorplan check on the global
-placement of the clean rebuild). The hand-off LEF, however, obstructs every layer from M1 to M9 over the whole
-die, M7 included, so a router that reads it routes nothing over the ASAP7 macro. A LEF that obstructs only the
-landings on M7 has not been written yet.
+placement of the clean rebuild). The LEF obstructs M1 to M6, M8 and M9 over the whole die and, on M7, only those
+landings (``flow/views_obstructions.py`` replaces the whole-die rectangle that ``write_abstract_lef`` writes on
+every layer that holds a shape). The chip may route M7 over the macro, keeping its spacing to the landings.
 
 Power
 -----
@@ -405,8 +410,7 @@ No capture mode (``scan_en`` low with ``test_mode`` high) is timed by sign-off.
 The ASAP7 scan flop has only an inverted output, so every second flop of a chain holds its bit inverted and a chain
 of odd length inverts at ``scan_out``. Every chain of the final ASAP7 layout has even length, so no ``scan_out``
 inverts, and the IHP chains never invert. The scan shift check passed all eight chains on both layouts. The order
-and polarity of each chain's flops are in the flow's chain map (``scan_chains.txt``), which is not part of the
-hand-off package.
+and polarity of each chain's flops are in the chain map, ``glendive_scan_chains.txt`` in the hand-off package.
 
 The scan pins are on the west edge, so a column's chains are joined by the chip's routing, each ``scan_out[i]`` to
 ``scan_in[i]`` of the instance below. The abutted pair was timed joined that way (the ``shift`` rows under Clocks).

@@ -46,6 +46,11 @@ database while the flow is being built and at ``final.odb`` for sign-off. Scratc
        the scan chains in shift mode
      - no negative slack
      - no negative slack
+   * - ``check_liberty_pair``, ``check_liberty --weak``
+     - the Liberty view in place of either instance of the abutted pair, and at the west and east ports with a
+       weaker driver and a heavier load, against the layout at each view corner and mode
+     - 5 ps
+     - 50 ps
 
 Clock tree (check_clock.tcl)
 ----------------------------
@@ -274,3 +279,149 @@ exited 1. A corner without a SPEF view ends in ``cannot run`` with exit 1. The s
 ``tests/cases/check_stack/shift_skew_half_period.tcl``, a hold uncertainty of half a shift period on both clocks.
 With it at the ASAP7 fast corner every scan bit missed hold (worst -4.929 ns on ``scan_in[7]``) and the script
 exited 1.
+
+Liberty views in use (check_liberty_pair, check_liberty --weak)
+---------------------------------------------------------------
+
+``check_liberty`` compares a view with the layout at one point only. The view constraints leave the SDC's driving
+cell out, so every data input sees an ideal edge, and every output carries the SDC's load. A chip uses the view
+elsewhere, beside the layout of its neighbour in the column, behind its own drivers and in front of its own loads.
+Two comparisons time the view there, at every view corner and mode and with the tolerance of ``check_liberty``
+(5 ps on ASAP7, 50 ps on IHP). ``make check-liberty-use`` runs both, and the own checks include it.
+
+In the column, ``scripts/check_liberty_pair`` times the abutted pair of ``check_stack.tcl`` three times: flat, with
+the view in place of the upper instance (``VIEW=north``) and with the view in place of the lower one
+(``VIEW=south``). The view is ``glendive_CORNER.lib`` in the functional mode and ``glendive_CORNER_shift.lib`` in
+shift mode, each read with its early twin for min timing. A copy of the netlist names its module
+``glendive_layout``, so that the view's cell ``glendive`` can sit beside it. For each of the 23 chain bits (the 8
+scan bits in shift mode) the worst setup and hold slack through the lower instance's pin must agree with the flat
+pair's. With the view below, the path ends at the view's pin, and a bit that the view leaves untimed fails.
+
+The timer takes the parasitics of a net from the top of the hierarchy, and the nets of the pair's top have none.
+The flat pair of ``check_stack`` therefore leaves out both instances' own wire on every net that crosses their
+boundary: the chain, the scan chains in shift mode, ``clk``, ``hclk``, ``scan_en`` and ``test_mode``. On ASAP7 that
+is 11.2 fF of ``clk`` wire per instance. The view's arcs include its own part of these nets, so with the view above
+every chain bit came out 5.3 ps late at the ASAP7 slow corner. The script therefore writes a SPEF of the pair's
+top from the instance's SPEF, in which the two parts of each net meet at the pin (or one part meets the view's
+pin), and ``check_stack.tcl`` reads it when ``SEAM_SPEF`` names it. ``make check-stack`` does not pass one. With
+the seam the flat pair's worst slack moves by at most 4.9 ps on ASAP7 and 21.6 ps on IHP (setup at the slow
+corner in shift mode), and the worst hold slack at the fast corner in the functional mode becomes 59.0 ps on ASAP7
+and 0.228 ns on IHP.
+
+At the west and east ports, ``scripts/check_liberty --weak`` runs the two sessions of ``check_liberty`` with the
+kit's smallest buffer (``BUFx2_ASAP7_75t_R``, ``sg13g2_buf_1``) driving every input but the clocks, and with four
+times the SDC's load on every output (16 fF and 0.04 pF). It compares the 147 west and 37 east ports, whose edges
+it reads from the LEF, since the chain pins on the north and south edges are timed in the pair. Inputs compare the
+setup and hold checks as the view gives them, outputs the clock-to-output delays.
+
+::
+
+    scripts/check_liberty_pair ihp slow --mode shift
+    scripts/check_liberty ihp slow --mode shift --weak --work build/ihp/check_liberty_use/ports
+    make KIT=ihp check-liberty-use      # every corner and mode, tables and logs in build/ihp/check_liberty_use/
+
+A whole run takes about 13 min on ASAP7 and 6 min on IHP.
+
+The views as first written held each input check as one number, measured with an ideal edge at the port. A real
+edge takes longer through the first gates inside, so the check moved with the driver's slew. ``flow/views_model.tcl``
+now writes each input check as a table over the pin's transition (``constrained_pin_transition``). Each entry is
+measured on the derated layout with that transition at every data input, at an ideal edge and at the input slews
+of the kit's delay tables (5 to 320 ps on ASAP7, 0.0186 to 2.507 ns on IHP). The ideal edge gives the old value, so
+the figures of ``check_liberty`` do not move, and the views take about twice as long to write.
+
+The shift views of ASAP7 had no arcs at ``scan_in[0]`` to ``scan_in[6]`` and ``scan_out[0]`` to ``scan_out[6]``,
+because the timer passes no clock edge through an ASAP7 clock gate whose SE is held at 1. ``check_liberty`` passed
+them as untimed on both sides (34 port checks against 7 in the functional mode), and the pair could not time
+chains 0 to 6 through the view. In shift mode on ASAP7, ``flow/views_constraints.tcl`` now holds the scan enable of
+each scan flop high in place of the port and cuts the port, as ``check_stack.tcl`` does, so that the shift views
+gain these 14 checks and 7 clock-to-output arcs.
+
+Worst difference, view less layout, in ps, before and after the two changes. Before is the views of the signed-off
+layouts, after is views written again from the same layouts with the changed scripts (on IHP with the slow and fast
+capacitance scaling of ``flow/views.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - view above, before / after
+     - view below, before / after
+     - inputs (``--weak``), before / after
+     - outputs (``--weak``), before / after
+   * - ASAP7, func
+     - 0.2 / 0.2
+     - 4.6 / 0.7
+     - 4.6 / 0.9
+     - 1.4 / 1.4
+   * - ASAP7, shift
+     - chains 0 to 6 untimed / 0.2
+     - chains 0 to 6 untimed / 0.6
+     - 4.6 / 0.9
+     - 1.3 / 1.4
+   * - IHP, func
+     - 0.4 / 0.5
+     - 35.1 / 0.6
+     - 64.7 / 2.5
+     - 1.1 / 1.3
+   * - IHP, shift
+     - 1.2 / 1.5
+     - 60.7 / 1.2
+     - 64.7 / 2.5
+     - 1.1 / 1.3
+
+Each figure is the worst over the three corners. After the changes every comparison passes at every corner and
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - view above, func / shift
+     - view below, func / shift
+     - inputs, func / shift
+     - outputs, func / shift
+   * - ASAP7, slow
+     - 0.2 / 0.2
+     - 0.7 / 0.6
+     - 0.9 / 0.9
+     - 1.4 / 1.4
+   * - ASAP7, typ
+     - 0.2 / 0.2
+     - 0.4 / 0.4
+     - 0.6 / 0.6
+     - 1.3 / 1.3
+   * - ASAP7, fast
+     - 0.2 / 0.2
+     - 0.3 / 0.3
+     - 0.4 / 0.4
+     - 1.3 / 1.3
+   * - IHP, slow
+     - 0.5 / 1.5
+     - 0.6 / 1.2
+     - 2.5 / 2.5
+     - 1.3 / 1.3
+   * - IHP, typ
+     - 0.3 / 1.0
+     - 0.3 / 0.7
+     - 1.6 / 1.6
+     - 1.1 / 1.1
+   * - IHP, fast
+     - 0.3 / 0.9
+     - 0.2 / 0.3
+     - 1.0 / 1.0
+     - 1.0 / 1.0
+
+The misses before the changes were the setup check of ``hresetn`` at the IHP slow corner in both modes (+64.7 ps
+behind ``sg13g2_buf_1``), the setup checks of ``scan_in[3]`` and ``scan_in[2]`` with the view below at the IHP slow
+corner in shift mode (+60.7 and +55.2 ps), and the untimed chains of ASAP7.
+
+The bad inputs are views with arcs moved. For the pair, ``tests/cases/check_liberty/shift_arc.py`` moved the
+clock-to-output arc of ``rpt_out_data[4]`` and the setup check of ``rpt_in_data[4]`` by 20 ps in the ASAP7 slow view.
+``check_liberty_pair asap7 slow --lib`` on it gave ``view north: 1 beyond, worst rpt_in_data[4] setup -20.8 ps`` and
+``view south: 1 beyond, worst rpt_in_data[4] setup -20.0 ps`` and exited 1. In shift mode the same script moved
+``scan_out[5]`` and ``scan_in[3]`` by 0.1 ns in the IHP fast view, which failed by -104.6 and -100.2 ps. For the
+ports, ``tests/cases/check_liberty_use/tilt_arc.py`` adds the slew times a factor to a check table, so that the
+view keeps its value at an ideal edge. With the setup check of ``hwdata[6]`` tilted by 1 ns per ns in the IHP slow
+view, ``check_liberty ihp slow --weak`` failed with ``1 beyond 50 ps of 361 port checks, worst hwdata[6] setup
+-69.2 ps`` and exited 1, while ``check_liberty`` at the SDC's point passed it. A missing view file ends in
+``cannot run`` with exit 1, and so does a seam SPEF that names a net or a pin that the pair does not have.

@@ -527,8 +527,7 @@ come to 11,572 um2 and 1,034,503 um2, so the bounds are 11,600 um2 and 1,035,000
 
 On ASAP7, M8 runs parallel to M6 and M9 parallel to M5, so the mesh reaches the lower straps only through via stacks
 with a landing on M7. M7 carries only those landings, on a fixed pitch aligned with the M5 straps, and the LEF
-should show them as the only obstructions on M7. The hand-off LEF of the clean rebuild does not yet do so, since it
-obstructs the whole of M7 (*Integration notes*, Pins and layers).
+shows them as the only obstructions on M7.
 
 On IHP, Metal5 runs parallel to the Metal1 rails, so the rails reach TopMetal1 through via stacks and the Metal5
 straps (2 um wide, one pair every ten rows) join the grid only at their crossings with TopMetal1. Each Metal5 strap

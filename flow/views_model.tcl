@@ -1,4 +1,5 @@
-# Input checks of the timing model from the derated layout, and an early twin of the model for hold at the outputs
+# Input checks of the timing model from the derated layout over input slew, and an early twin of the model for hold
+# at the outputs
 
 # The model writer sets the SDC's derates aside and counts the capture clock latency against every input
 # check, even for a bound that ignores it, so the checks of the written file are replaced by the derated
@@ -109,13 +110,23 @@ proc input_check {port clock check edge} {
   error "unexpected $check path end from $port to $clock"
 }
 
+# Input checks over input slew
+# The written checks hold for an ideal edge at the pin, and a chip's driver or its neighbour's output gives a slower
+# one, which moves the path inside by tens of ps on IHP. Each check is measured at the slews of the kit's own
+# delay tables, from an ideal edge up, and written as a table over the constrained pin's transition.
+set input_slews [dict get {asap7 {0 5 10 20 40 80 160 320} ihp {0 18.6 96.6 174 329.4 640.8 1263 2507.4}} $kit]
+set data_inputs [all_inputs -no_clocks]
 set values {}
-foreach edit $edits {
-  lassign $edit index kind pin clock check edge
-  if {$kind eq "input"} {
-    dict set values $index [expr {[input_check $pin $clock $check $edge] / $seconds}]
+foreach slew $input_slews {
+  set_input_transition [expr {$slew * 1e-12 / [sta::time_ui_sta 1]}] $data_inputs
+  foreach edit $edits {
+    lassign $edit index kind pin clock check edge
+    if {$kind eq "input"} {
+      dict lappend values $index [expr {[input_check $pin $clock $check $edge] / $seconds}]
+    }
   }
 }
+set_input_transition 0 $data_inputs
 
 # Early clock-to-output arrivals
 # The written model holds the late arrival without derates and a top derates it, so the early twin is
@@ -161,22 +172,42 @@ foreach line $derates {
 }
 
 # Both libraries
-proc write_values {line numbers} {
+proc write_values {line numbers {key values}} {
   regexp {^(\s*)} $line -> indent
   set text {}
   foreach value $numbers {
     lappend text [format %.5f $value]
   }
-  return "${indent}values(\"[join $text ,]\");"
+  return "${indent}$key\(\"[join $text ,]\"\);"
 }
 
+set slew_index {}
+foreach slew $input_slews {
+  lappend slew_index [expr {$slew * 1e-12 / $seconds}]
+}
+set template input_slew_[llength $input_slews]
 set main {}
 set twin {}
 set index 0
 foreach line $lines {
   regexp {values\s*\("([^"]*)"\)} $line -> numbers
+  if {[regexp {^\s*cell\s*\(} $line]} {
+    foreach text [list "  lu_table_template($template) \{" "    variable_1 : constrained_pin_transition;" \
+        [write_values "    " $slew_index index_1] "  \}"] {
+      lappend main $text
+      lappend twin $text
+    }
+  }
+  if {[dict exists $values [expr {$index + 1}]]} {
+    if {![regsub {\(\s*scalar\s*\)} $line "($template)" line]} {
+      error "no scalar table ahead of line [expr {$index + 2}] of $liberty"
+    }
+  }
   if {[dict exists $values $index]} {
-    set line [write_values $line [list [dict get $values $index]]]
+    foreach target {main twin} {
+      lappend $target [write_values $line $slew_index index_1]
+    }
+    set line [write_values $line [dict get $values $index]]
   }
   lappend main $line
   if {[dict exists $shifts $index]} {
@@ -197,5 +228,5 @@ foreach {name text} [list $liberty $main $early_liberty $twin] {
   close $output
   file rename -force $name.new $name
 }
-puts "views: [dict size $values] input checks from the derated layout in $liberty,\
+puts "views: [dict size $values] input checks from the derated layout over [llength $input_slews] slews in $liberty,\
   [dict size $shifts] early clock-to-output tables in $early_liberty without [llength $derates] derates"

@@ -1,7 +1,8 @@
 # Insertion delay, skew and port-register offsets of clk on a glendive database, at every corner
 # Run from the project root: KIT=asap7 LAYOUT=build/asap7/final.odb openroad -no_init -exit scripts/check_clock.tcl
-# LAYOUT may also be a placed DEF, read on the kit's LEFs. SPEF names a parasitics file, or a folder with one
-# CORNER.spef per corner; without it wires are estimated from placement. SDC replaces the functional constraints.
+# LAYOUT may also be a placed DEF, read on the kit's LEFs. SPEF names a parasitics file, a name with % for the
+# view corner (slow, typ, fast), or a folder with one CORNER.spef per corner; without it wires are estimated from
+# placement. SDC replaces the functional constraints.
 
 set kit $::env(KIT)
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/$kit/final.odb"}]
@@ -31,6 +32,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     set failures 0
     foreach {role corner} $corners {
         set ::env(CLOCK_CORNER) $corner
+        set ::env(CLOCK_VIEW) [string map {typical typ} $role]
         set status [catch {exec timeout $session_timeout openroad -no_init -exit -threads 4 [info script] 2>@1} output]
         set lines [lmap line [split $output "\n"] {
             if {![regexp {^(FIGURE|PASS|FAIL|NOTE) } $line]} continue
@@ -111,7 +113,7 @@ if {![file readable $sdc] || [catch {read_sdc $sdc} message]} {
     cannot "cannot read $sdc"
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    set spef $::env(SPEF)
+    set spef [string map [list % $::env(CLOCK_VIEW)] $::env(SPEF)]
     if {[file isdirectory $spef]} {
         set spef [file join $spef $corner.spef]
     }

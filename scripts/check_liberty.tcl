@@ -64,6 +64,15 @@ if {$side eq "model"} {
   read_spef $::env(SPEF)
 }
 
+# Weaker driver and heavier load than the SDC's
+if {[info exists ::env(DRIVER)] && $::env(DRIVER) ne ""} {
+  lassign $::env(DRIVER) cell pin
+  set_driving_cell -lib_cell $cell -pin $pin [all_inputs -no_clocks]
+}
+if {[info exists ::env(LOAD_FACTOR)] && $::env(LOAD_FACTOR) ne ""} {
+  set_load [expr {$::env(LOAD_FACTOR) * $port_load}] [all_outputs]
+}
+
 # Worst path from each input and to each output, setup and hold, in ns
 # The arrival at an input and the required time at an output are the outside's part of the path, and are
 # written so that the two sides can be given the same outside.
