@@ -94,17 +94,17 @@ First review
      - serious
      - Port registers hang on ungated leaves balanced with the gated ones, within 40 ps or 250 ps of the mean.
      - port skew in sign-off timing at every corner, passing on both levels (13.5 ps on ASAP7 and 0.145 ns on
-       IHP). The project's clock check on the final layouts of the clean rebuild gives 8.7 ps and 148 ps at the
-       slow corner
+       IHP). The project's clock check on the final layouts of release 1.0 gives 8.7 ps and 153 ps at the slow
+       corner, with each corner's SPEF
    * - 12
      - With 35% input and output delays, each side of an abutted chain path may take 65% of the period, so a pair that
        passes alone can fail together.
      - minor
      - The SDC sets the chain's delays at 65%, so each side stays within the 35% that its neighbour assumes.
      - flat timing of two abutted instances at every corner (``make check-stack``), ``frm_out`` and ``rpt_out_*``
-       into ``frm_in`` and ``rpt_in_*``, passing on both levels of the clean rebuild: setup slack at the slow corner
-       619 ps (ASAP7) and 4.02 ns (IHP), hold slack at the fast corner 58.5 ps and 0.227 ns (*Integration notes*,
-       Clocks)
+       into ``frm_in`` and ``rpt_in_*``, passing on both levels of release 1.0: setup slack at the slow corner
+       616 ps (ASAP7) and 3.92 ns (IHP), hold slack at the fast corner 59.0 ps and 0.224 ns, with the instances'
+       own wire on the joining nets (``make check-liberty-use``, *Integration notes*, Clocks)
 
 Second reading
 --------------

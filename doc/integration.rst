@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Glendive is delivered as a hard macro for each product, with GDS, LEF, Liberty for every corner, the netlist and
-the constraints. This note says what the chip must provide around it. Its figures come from the layouts that
-``make signoff`` rebuilt from clean checkouts of df563fc and 9931198, which are byte for byte the same (run record
-*Both levels rebuilt from a clean checkout by make signoff*).
+the constraints. This note says what the chip must provide around it. Its figures come from release 1.0, which
+``make signoff`` rebuilt from a clean checkout of e1b77c1 (run record *Release 1.0 from a clean checkout*), with
+layouts byte for byte those of the earlier clean rebuild of 9931198.
 
 Hand-off package
 ----------------
@@ -164,25 +164,25 @@ Every instance of a column must get the same insertion delay, within the neighbo
      - 134.1 to 160.6 ps
      - 30.6 to 33.8 ps
    * - IHP, slow
-     - 1.134 to 1.619 ns
-     - 0.341 to 0.351 ns
+     - 1.154 to 1.657 ns
+     - 0.343 to 0.354 ns
    * - IHP, typ
      - 0.748 to 1.085 ns
      - 0.221 to 0.230 ns
    * - IHP, fast
-     - 0.522 to 0.779 ns
-     - 0.155 to 0.164 ns
+     - 0.512 to 0.760 ns
+     - 0.154 to 0.162 ns
 
-The IHP shift views give the same figures. The ASAP7 shift views differ in ``clk`` alone, whose minimum is 7.3 to
-7.4 ps later and whose maximum at the slow corner is 237.0 ps. The specification holds the tree of ``clk`` to
+The shift views give the same figures on both levels. The specification holds the tree of ``clk`` to
 350 ps (ASAP7) and 2.7 ns (IHP) of insertion delay and to 80 ps and 0.6 ns of skew at the slow corner. The
-project's clock check measured 286.9 ps and 27.8 ps on ASAP7 and 1.946 ns and 0.508 ns on IHP on the final layouts,
+project's clock check measured 286.9 ps and 27.8 ps on ASAP7 and 2.003 ns and 0.528 ns on IHP on the final layouts,
 counted with the SDC's derates and the SDC's driver on the clock port, which the views leave out.
 
-An abutted pair was timed flat from the hand-off netlist and SPEF (``make check-stack``): through the chain in the
+An abutted pair was timed flat from the hand-off netlist and SPEF of each corner: through the chain in the
 functional mode, and through the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving
-``scan_in[i]`` of the lower one. The pair reads the hand-off SPEF of each corner. The slack is the skew that the
-chip's tree may leave between neighbours:
+``scan_in[i]`` of the lower one. The figures are those of the flat pair in ``make check-liberty-use``, which also
+counts both instances' own wire on the nets that join them. The slack is the skew that the chip's tree may leave
+between neighbours:
 
 .. list-table::
    :header-rows: 1
@@ -191,17 +191,17 @@ chip's tree may leave between neighbours:
      - lower instance's clock late (hold), fast corner
      - lower instance's clock early (setup), slow corner
    * - ASAP7, func
-     - 58.5 ps
-     - 619 ps
+     - 59.0 ps
+     - 616 ps
    * - ASAP7, shift
-     - 63.1 ps
-     - 9.31 ns
+     - 63.6 ps
+     - 9.30 ns
    * - IHP, func
-     - 0.227 ns
-     - 4.02 ns
+     - 0.224 ns
+     - 3.92 ns
    * - IHP, shift
-     - 0.355 ns
-     - 35.96 ns
+     - 0.349 ns
+     - 35.75 ns
 
 Timing models
 -------------

@@ -383,6 +383,26 @@ later run with it.
      -
      - 636,161 um2
      - ``idle_power.rst``
+   * - release 1.0, clean checkout of e1b77c1, ``make signoff RELEASE=1``
+     - asap7
+     - GDS, SIGNOFF PASS (release)
+     - +11.8 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 0
+     - 6,640 um2
+     - ``release_1_0.rst``
+   * - release 1.0, clean checkout of e1b77c1, ``make signoff RELEASE=1``
+     - ihp
+     - GDS, SIGNOFF PASS (release)
+     - +0.188 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 636,161 um2
+     - ``release_1_0.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
