@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each fault below
 was shown with a failing case, and the plan was fixed. A second reading of the plan raised the cases in the second
 table, and the change that followed (the staged bank) was reviewed again, with the results in the third table. The
-last column names the test or run that covers each fault. Where a run has not been made yet, the column says so.
+root gates added for idle power after release 1.0 were reviewed in the same way (fourth table). The last column names
+the test or run that covers each fault. Where a run has not been made yet, the column says so.
 
 First review
 ------------
@@ -228,3 +229,99 @@ cancellation window and the chain's insertion rule.
      - minor
      - Rows added.
      - sign-off ``sdc`` check
+
+Review of the idle-power root gates
+-----------------------------------
+
+The clocking section with the root gates ``u_cg_report`` and ``u_cg_regs`` was reviewed before the RTL changed, by a
+reviewer who had only the requirements, the specification and the change. Rows 28 to 30 are the faults found. Rows 31
+to 38 are the cases worked through that held, each with the test that covers it. The bad inputs named here are
+patches in ``tests/cases/bad/rtl/``, each built in place of its RTL file as ``tb/README`` describes, and each run
+named ended with BENCH FAIL on the ASAP7 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 28
+     - The change put "every register of the register file" behind ``u_cg_regs``, and the register map counts the
+       shadow, staged and active banks among them. Their leaf gates had no stated parent, and no root gate opens for
+       LMS updates, host writes and activations alike, so under any root gate one of them would be lost.
+     - blocking (text)
+     - The banks' leaf gates hang on the trunk, as in the RTL, and the specification now says so and names the
+       registers behind ``u_cg_regs`` one by one.
+     - bench runs ``activation`` and ``gaps`` (both banks compared with the model), passing
+   * - 29
+     - The change said each enable is timed like an ordinary register's input. It is not: the enable starts at a leaf
+       register in frame control at the east edge and ends at a root gate's latch at the west, whose clock arrives
+       earlier by the gate's subtree, which leaves about 650 ps on ASAP7 and 3.5 ns on IHP for the activation logic
+       and about 150 um (ASAP7) or 1.4 mm (IHP) of wire.
+     - serious
+     - The enables are ORs of registers through at most two gates (strobe register and ``ACT_EN``, pending flag,
+       report leaving), a superset of the activation that opens from the strobe on. No enable comes from a port, so the
+       chain inputs' 35% never meets a gate. The budget is in *Clock budgets*. In the built tree each root gate stands
+       near the registers below it, not at the clock entry (``scripts/root_gates.tcl``), so the wire is shorter
+       than the reviewer assumed. The earlier clock at the gate remains.
+     - sign-off setup at the gates' enable pins, every corner (run record of release 1.1)
+   * - 30
+     - An idle block still clocks the input stage, the output registers, the chain and activation timing and the
+       bridge's handshake, so the expected saving was an upper bound with no measured figure.
+     - minor
+     - The specification lists what stays clocked, and the figure is measured on the routed layouts.
+     - idle power by the sign-off command on both levels (run record of release 1.1)
+   * - 31
+     - A chain word arriving while the report gate is closed, or while ``rst_n`` is low.
+     - none
+     - The pass-through registers are ungated, have no reset and no enable, and an own word is sent only when no
+       upstream word was sampled.
+     - bench runs ``chain`` and ``reset_compute``, passing
+   * - 32
+     - A strobe and an activation in the cycle the report gate opens, with ``ACT_DELAY`` at 0 and above, a deferred
+       activation, and an activation while a report leaves (the count advances and ``RPT_OVERRUN`` is set).
+     - none
+     - The gate is open from the strobe until the report has left. The report overrun opens ``u_cg_regs``.
+     - bench runs ``activation`` and ``counters``, passing. Bad inputs ``report_gate_late`` (gate open only while a
+       report leaves) and ``regs_gate_no_report_overrun`` fail ``activation``
+   * - 33
+     - Every report word after the first needs an edge of the report gate.
+     - none
+     - The gate stays open while a report leaves.
+     - bench run ``chain``, passing. Bad input ``report_gate_short`` (gate closes as the report starts) fails it
+   * - 34
+     - An input overrun while no transfer is in the bridge must still count.
+     - none
+     - The input overrun opens ``u_cg_regs``.
+     - bench run ``counters``, passing. Bad input ``regs_gate_no_overrun`` fails it
+   * - 35
+     - An AHB-Lite write in the first ``hclk`` cycle after ``hresetn`` rises, and a compute access as soon as
+       ``READY`` is high after ``rst_n``.
+     - none
+     - The fabric side is unchanged, and the register gate opens from the synchronized request on.
+     - bench runs ``reset_fabric``, ``reset_compute`` and ``reset_both``, passing
+   * - 36
+     - ``hresetn`` falling between the bridge's copy and its act edge, with a gate that follows only the request.
+     - none
+     - The enable holds the decode, act and capture stage flags as well as the synchronized request, and those flags
+       are cleared by the synchronized fabric reset, so the register file never acts on a stale decode. A write taken
+       then may commit or be lost, as *Glendive interface* allows.
+     - not seen by the bench: the synchronized request covers the stage flags in every order of events that the two
+       synchronizers allow, so a bridge without the decode term passed ``ahb``, ``reset_fabric``, ``reset_compute``,
+       ``reset_both`` and ``meet``
+   * - 37
+     - A compute reset alone, with both new gates closed before it: every register with a synchronous reset behind
+       them takes its reset value, and the bridge's read data, which has no reset, keeps its own load condition.
+     - none
+     - Each gate's enable holds its unit's reset distribution register, and every gated register keeps its own load
+       condition.
+     - bench runs ``reset_compute`` and ``reset_both`` (every register read back after the reset), gate-level
+       simulation from random starts and all ones, the four-state reset simulation
+   * - 38
+     - Scan shift through every register behind the new gates.
+     - none
+     - ``scan_en`` is each gate's test enable.
+     - scan shift simulation through all eight chains (``make check-scan``)

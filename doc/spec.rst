@@ -332,16 +332,74 @@ the third. The decode has a cycle of its own because it reaches every coefficien
 Clock gating
 ~~~~~~~~~~~~
 
-The compute tree has a short trunk to one root gate per unit: each branch's FFE and delay line, the combiner and
-slicer, the LMS engine and the postcursor estimator. A root gate is open while a symbol is in flight or its unit has
-work, and it closes when the unit's pipeline has drained. Leaf gates serve the coefficient banks, three per group of
-four taps: the shadow gate opens for LMS or host writes to the group, the active gate for an activation, and the staged
-gate for an activation whose report is sent. Frame control decides an activation in the cycle before its edge and
-drives these enables directly. With ``ACT_DELAY`` at 0 the activation can come one edge after the strobe is sampled,
-which leaves no cycle for a registered copy of the enable. The input stage, the output
-registers, the fold counter, frame control, the chain and the compute side of the bridge are ungated. Every gate's test
-enable is ``scan_en``, and the domain's reset forces every gate of that domain open, so that synchronous resets reach
-every register.
+The compute tree has a trunk from the clock entry to one root gate per unit, and each gate drives a balanced subtree
+of its own. A closed gate stops its whole subtree, buffers included. The flow stacks the root gates beside the clock
+pin before the tree is built, and in the built tree each stands near the centre of the registers below it, where the
+trunk meets its subtree (``scripts/root_gates.tcl``). A root gate is open while its unit has work, and it closes when
+the unit has drained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - registers behind it
+     - open in a cycle with
+   * - ``u_cg_ffe0``, ``u_cg_ffe1``
+     - the branch's delay line and FFE
+     - an accepted symbol, or one of the next nine cycles
+   * - ``u_cg_out``
+     - combiner and slicer
+     - the symbol in the combiner or slicer stages
+   * - ``u_cg_lms``
+     - LMS engine
+     - a slicer output with ``LMS_EN`` set, or an update in progress
+   * - ``u_cg_pc``
+     - postcursor estimator
+     - the symbol's slicer error, or an accumulation in progress
+   * - ``u_cg_report``
+     - frame control's report register, report tag, activation count and the state of the report being sent
+     - a strobe seen with ``ACT_EN`` set, an activation pending, or a report leaving
+   * - ``u_cg_regs``
+     - the compute side of the register interface: the bridge's copy of the transfer and its read data, and the
+       register file's address decode, ``CTRL``, ``ACT_DELAY``, ``CHAIN_POS``, the status flags, the overrun count
+       and the read data register
+     - a synchronized request or a transfer in the bridge's decode, act or capture stage, an input overrun, or a
+       report leaving while an activation is pending
+
+Each gate also opens while its unit's reset distribution register is set, and while ``scan_en`` is high. A gate
+only saves power: every register behind it keeps its own load condition, and the enable is a superset of the cycles
+in which one of them can change. For the report gate these are an activation (which needs a strobe seen with
+``ACT_EN`` set or a pending activation) and the cycles in which a word of the report is sent. For the register gate
+they are the three edges of a host access (copy, address decode, act with read data), the edge at which the bridge
+captures the read data, an input overrun and a report overrun (an activation while a report leaves). The activation
+count and the report tag that the register file reads live behind the report gate, and the pending flag that it reads
+is ungated.
+
+Each enable is an OR of compute-domain registers through at most two gates, and no enable comes from a port. The
+enables still have a short budget. They start at registers whose clock arrives at the leaves, and they end at the
+latch of a root gate, where the clock arrives earlier by the gate's own subtree. The path gets the period less the
+setup uncertainty, the gate's setup and the difference between the two arrivals (see *Clock budgets*). The enables
+open from the strobe on, some cycles ahead of the activation, rather than from the activation decision itself, to
+keep that path short.
+
+Leaf gates serve the coefficient banks, three per group of four taps: the shadow gate opens for LMS or host writes to
+the group, the active gate for an activation, and the staged gate for an activation whose report is sent. Frame control
+decides an activation in the cycle before its edge and drives these enables directly. With ``ACT_DELAY`` at 0 the
+activation can come one edge after the strobe is sampled, which leaves no cycle for a registered copy of the enable.
+
+These stay on the ungated clock: the input stage and fold counter, the output registers, the strobe and chain
+pass-through registers, frame control's activation timing (the configuration seen at the strobe, the pending flag and
+the wait counter), the bridge's handshake state and its synchronizers, the reset synchronizer and the reset
+distribution registers. The port registers hang on ungated leaves balanced with the gated ones, so that they arrive
+within their bound of the mean. The pass-through registers must forward every upstream word in exactly two cycles,
+also while the instance is in reset, so no enable stands in their path. The input stage samples ``rx_valid`` every
+cycle, and gating its sample registers would need an enable from a port.
+
+An idle block (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer) has every gate closed and
+clocks only the ungated registers above. This is the case that the testbench's idle run holds for 5,000 cycles and
+that the idle power figure measures. With ``ACT_EN`` high and strobes arriving, the report gate is open from each
+strobe until its report has left, at least 14 cycles a frame. Scan shift reaches every gated register, since
+``scan_en`` opens every gate, and a chain holds the registers of one gate subtree where the placement allows.
 
 Resets
 ------
@@ -399,6 +457,19 @@ The RTL is frozen at commit 661b77a, the last change being the register interfac
 model, constraints and flow may still change. A later change to ``rtl/`` needs a reason from a report, a review or
 a failing test, and is listed in this section with that reason.
 
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - root gates ``u_cg_report`` and ``u_cg_regs`` for frame control's report register and the compute side of the
+       register interface (see *Clock gating*)
+     - The idle power of release 1.0, measured by the sign-off command on the routed IHP layout, was 14.88% of the
+       workload power against the bound of 15% (run record *Idle power measured by the sign-off command*). Of its
+       10.51 mW, frame control's registers and their share of the clock tree took 4.65 mW, and the compute side of the
+       bridge and the register file 2.84 mW (``scripts/power_by_unit`` on that run). The function at every port and
+       register is unchanged.
+
 Sizes and margins
 -----------------
 
@@ -446,6 +517,10 @@ Clock budgets
    * - port registers from the mean arrival, at most
      - 40 ps
      - 250 ps
+   * - enable of a root gate from a leaf register: the period less the setup uncertainty and the clock's delay from
+       the gate to the leaves
+     - about 650 ps
+     - about 3.5 ns
    * - inputs ``rx*``: external delay 40%, left inside
      - 600 ps
      - 3.61 ns
@@ -508,6 +583,15 @@ come to 11,572 um2 and 1,034,503 um2, so the bounds are 11,600 um2 and 1,035,000
      - combiner, rounding and slicer, output registers at the east edge
    * - x 0.7 to 0.95, y 0.65 to 1 and 0 to 0.35
      - postcursor estimator and frame control, chain pins at x = 0.8 on north and south
+
+The chain pins follow the report. Frame control's own-word multiplexer joins the chain between the north and south
+pins and reads the 192-bit report register, which the postcursor estimator loads with its taps. The estimator works
+from the slicer's error and decision, so it stays in the east quarter beside the slicer, and the register file, which
+also reads the report, lies west of it. The pins are therefore centred on 0.8 of the width, in the western half of
+that quarter (x 0.7 to 0.95). In the placed layouts of release 1.0 (``scripts/unit_positions.tcl`` on the placed
+databases of the release run) the report register centres at x 0.80 on ASAP7 and 0.74 on IHP, the estimator at 0.87
+and 0.81, and the chain registers at 0.79 to 0.81. The IHP chain input registers sit at y 0.42, not at the north
+edge, so the north inputs carry about 0.4 mm of wire inside the 35% budget.
 
 .. list-table:: Layers
    :header-rows: 1
