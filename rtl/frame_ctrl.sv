@@ -3,11 +3,13 @@
 // pending state and from the fold phase, and goes straight to the clock gates of the banks
 // together with the staging enable.
 // Upstream words are forwarded through two registers without reset, and own words fill the
-// cycles in which no upstream word was sampled.
+// cycles in which no upstream word was sampled. The report register, tag, count and the sending
+// state run on report_clk, whose root gate is open while report_open is high.
 `default_nettype none
 
 module frame_ctrl (
   input  wire         clk,
+  input  wire         report_clk,
   input  wire         rst,
 
   input  wire         frm_in,
@@ -30,6 +32,8 @@ module frame_ctrl (
   output wire         activate,
   output wire         stage,
   output wire         act_pending,
+  output wire         report_open,
+  output wire         overrun_open,
   output logic [15:0] act_count,
   output logic [15:0] report_tag,
   output wire [12*16-1:0] report_bus,
@@ -106,7 +110,13 @@ module frame_ctrl (
   assign rpt_overrun = activate && leaving;
   assign stage = activate && !leaving;
 
-  always_ff @(posedge clk) begin
+  // Root gate enables
+  // Each is a few registers deep and opens from the strobe on, a superset of the activation and the
+  // report overrun, because it crosses the die to a gate whose clock arrives early.
+  assign report_open = (frm_out && act_en_seen) || pending || leaving;
+  assign overrun_open = ((frm_out && act_en_seen) || pending) && leaving;
+
+  always_ff @(posedge report_clk) begin
     if (rst) begin
       act_count <= 16'd0;
       report_tag <= 16'd0;
@@ -139,7 +149,7 @@ module frame_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge report_clk) begin
     if (rst) begin
       leaving <= 1'b0;
       word <= 4'd0;

@@ -1,7 +1,9 @@
 // Glendive top: two-branch space-diversity combiner with postcursor estimation.
 // The compute clock reaches each unit through its own root gate, opened while a symbol is in
-// flight there or the unit has work, and by the unit's reset. Every unit takes its synchronous
-// reset from its own distribution register behind the reset synchronizer.
+// flight there or the unit has work, and by the unit's reset. The input stage, the output
+// registers, frame control's strobe, chain and activation timing, the bridge's handshake and the
+// bank leaf gates stay on the ungated clock. Every unit takes its synchronous reset from its own
+// distribution register behind the reset synchronizer.
 `default_nettype none
 
 module glendive
@@ -132,6 +134,8 @@ module glendive
   logic [4*TAPS*12-1:0] staged_bus;
   logic [4*TAPS*12-1:0] active_bus;
   logic [12*16-1:0]     report_bus;
+  logic        bridge_busy;
+  logic        clk_regfile;
 
   ahb_regs u_ahb (
     .hclk       (hclk),
@@ -168,7 +172,9 @@ module glendive
     .resp_rdata (resp_rdata),
     .ready      (bridge_ready),
     .clk        (clk),
+    .copy_clk   (clk_regfile),
     .rst        (rst_bridge),
+    .busy       (bridge_busy),
     .creq       (creq),
     .cwrite     (cwrite),
     .caddr      (caddr),
@@ -177,7 +183,7 @@ module glendive
   );
 
   core_regs u_regs (
-    .clk          (clk),
+    .clk          (clk_regfile),
     .rst          (rst_regs),
     .creq         (creq),
     .cwrite       (cwrite),
@@ -241,8 +247,11 @@ module glendive
   logic clk_out;
   logic clk_lms;
   logic clk_pc;
+  logic clk_report;
   logic lms_busy;
   logic pc_busy;
+  logic report_open;
+  logic overrun_open;
 
   assign ffe_open = accept || (|track[9:1]);
   assign out_open = |track[14:10];
@@ -280,6 +289,21 @@ module glendive
     .enable      (track[14] || pc_busy || rst_pc),
     .test_enable (scan_en),
     .gated_clk   (clk_pc)
+  );
+
+  clock_gate u_cg_report (
+    .clk         (clk),
+    .enable      (report_open || rst_frame),
+    .test_enable (scan_en),
+    .gated_clk   (clk_report)
+  );
+
+  // Host accesses and the two overrun events are all that change the register file, not the banks
+  clock_gate u_cg_regs (
+    .clk         (clk),
+    .enable      (bridge_busy || rx_overrun || overrun_open || rst_regs),
+    .test_enable (scan_en),
+    .gated_clk   (clk_regfile)
   );
 
   // Delay lines and banks
@@ -491,6 +515,7 @@ module glendive
   // Activation and report chain
   frame_ctrl u_frame (
     .clk           (clk),
+    .report_clk    (clk_report),
     .rst           (rst_frame),
     .frm_in        (frm_in),
     .frm_out       (frm_out),
@@ -510,6 +535,8 @@ module glendive
     .activate      (activate),
     .stage         (stage),
     .act_pending   (act_pending),
+    .report_open   (report_open),
+    .overrun_open  (overrun_open),
     .act_count     (act_count),
     .report_tag    (report_tag),
     .report_bus    (report_bus),

@@ -3,7 +3,8 @@
 // copies the access once the synchronized request is high, presents it to the register file for one
 // cycle and raises the acknowledge with the read data held behind it. Both levels return to zero
 // before the next access. The compute side's ready flag and the fabric reset also cross here, and
-// nothing else crosses between the two clocks.
+// nothing else crosses between the two clocks. The access copy and the read data run on copy_clk,
+// whose root gate is open while busy is high.
 `default_nettype none
 
 module reg_bridge (
@@ -21,7 +22,9 @@ module reg_bridge (
 
   // compute side
   input  wire        clk,
+  input  wire        copy_clk,
   input  wire        rst,
+  output wire        busy,
   output logic       creq,
   output logic       cwrite,
   output logic [11:0] caddr,
@@ -125,8 +128,11 @@ module reg_bridge (
     end
   end
 
+  // From the synchronized request to the capture of the read data, registers only
+  assign busy = request_seen || decode || creq || capture;
+
   // Access copy and read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (start) begin
       cwrite <= hold_write;
       caddr <= hold_addr;
@@ -134,7 +140,7 @@ module reg_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (capture) begin
       resp_rdata <= crdata;
     end
