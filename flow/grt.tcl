@@ -33,6 +33,13 @@ estimate_parasitics -global_routing
 if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     {*}$::env(REPAIR_SETUP_ARGS) -verbose
+
+  # The repair can leave dozens of lone rebuffer cells in series within a few microns, which only add delay.
+  # Those chains go, and the paths are repaired again without buffering.
+  if {$::env(REMOVE_BUFFER_CHAINS) && [remove_buffer_chains $::env(GRT_BUFFER_CHAIN_MIN)] > 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  }
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 }

@@ -77,7 +77,11 @@ place_side west $branch1 0.32 0.03
 set output [concat sym_valid [bus sym_i 11] [bus sym_q 11] [bus sym_dec_i 5] [bus sym_dec_q 5]]
 place_side east $output 0.70 0.30
 
-# North and south: chain pins in pairs at exactly the same x, centred on 0.8 of the width
+# North and south: chain pins in pairs at exactly the same x, centred on 0.8 of the width.
+# Frame control's own-word multiplexer joins the chain between these pins and reads the report register,
+# which the postcursor estimator loads. The estimator works from the slicer near the east output, in the
+# east quarter (x 0.7 to 0.95), and the register file west of it reads the report too, so the pins take that
+# quarter's western half.
 set chain_in [concat frm_in rpt_in_valid rpt_in_first [bus rpt_in_pos 3] [bus rpt_in_data 15]]
 set layer $::env(PIN_LAYER_NORTH_SOUTH)
 lassign [pin_length $layer] wire length

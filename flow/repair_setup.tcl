@@ -39,8 +39,9 @@ if {$::env(ESTIMATE_CAP_SCALE) ne ""} {
 
 # Setup repair by buffering can string single-fanout buffers in series on a path and leave them there
 # (with REMOVE_BUFFER_CHAINS = 1 the clock-tree stage removes every rebuffer cell that drives or is driven by
-# another alone; at global route such cells were repeaters on routed wires, and removing them cost 0.14 to 0.3 ns)
-proc buffer_chain_cells {} {
+# another alone; at global route such pairs were repeaters on routed wires, and removing them cost 0.14 to
+# 0.3 ns, so that stage removes only chains of GRT_BUFFER_CHAIN_MIN cells or more)
+proc buffer_chain_cells {{min_length 2}} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst [$block getInsts] {
@@ -68,12 +69,48 @@ proc buffer_chain_cells {} {
       lappend cells [$inst getName]
     }
   }
-  return $cells
+  if {$min_length <= 2} {
+    return $cells
+  }
+
+  # Only chains of at least min_length cells, found by following each chain from its first cell
+  array set member {}
+  foreach name $cells {
+    set member($name) 1
+  }
+  array set next {}
+  array set has_previous {}
+  foreach name $cells {
+    set output [lindex [lmap iterm [[$block findInst $name] getITerms] \
+      {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set loads [lmap iterm [[$output getNet] getITerms] \
+      {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength $loads] == 1 && [info exists member([lindex $loads 0])]} {
+      set next($name) [lindex $loads 0]
+      set has_previous([lindex $loads 0]) 1
+    }
+  }
+  array set keep {}
+  foreach name $cells {
+    if {[info exists has_previous($name)]} {
+      continue
+    }
+    set chain [list $name]
+    while {[info exists next([lindex $chain end])]} {
+      lappend chain $next([lindex $chain end])
+    }
+    if {[llength $chain] >= $min_length} {
+      foreach cell $chain {
+        set keep($cell) 1
+      }
+    }
+  }
+  return [lmap name $cells {expr {[info exists keep($name)] ? $name : [continue]}}]
 }
 
-proc remove_buffer_chains {} {
-  set names [buffer_chain_cells]
-  puts "buffer chains: [llength $names] rebuffer cells in series"
+proc remove_buffer_chains {{min_length 2}} {
+  set names [buffer_chain_cells $min_length]
+  puts "buffer chains: [llength $names] rebuffer cells in series, in chains of $min_length or more"
   # remove_buffers with no names would strip every buffer, the clock tree too
   if {[llength $names] > 0} {
     remove_buffers {*}$names

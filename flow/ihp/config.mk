@@ -63,8 +63,11 @@ export REPAIR_SETUP_ARGS =
 export ESTIMATE_CAP_SCALE = slow 1.12 fast 0.88
 export ESTIMATE_VIA_RESISTANCE = 0.020
 # Setup repair at the clock tree strung up to 20 single-fanout buffers in series on the postcursor paths:
-# the tree stage removes such chains and repairs again without buffering
+# the tree stage removes such chains and repairs again without buffering. At global route the repair strung
+# 35, 17 and 10 of them within 60 um (release 1.1's first run, -0.509 ns), where pairs can be wire repeaters,
+# so that stage removes chains of three or more.
 export REMOVE_BUFFER_CHAINS = 1
+export GRT_BUFFER_CHAIN_MIN = 3
 # The postcursor's tap select and rounding steps launch every path that repair cannot close (the
 # rounding of all six taps): they take their clock four buffers up the gated tree, which keeps the
 # spread of arrivals under 0.6 ns (five buffers up made it 0.626 ns at the slow corner). The LMS
