@@ -29,10 +29,17 @@ $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 signoff:
 	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(KIT))
 
+# The idle run judges its goals, with the ratio against the whole run's workload power added by
+# scripts/idle_ratio_config. The locked goals need the bench, placement and slack figures as well.
+IDLE_RATIO_MAX_asap7 := 11.06
+IDLE_RATIO_MAX_ihp := 12.0
 $(addprefix signoff-,$(KITS)): signoff-%: handoff/%
 	status=0; \
 	signoff run signoff/glendive_$*.toml $(if $(RELEASE),--release) --out build/signoff/glendive_$* || status=1; \
-	signoff run signoff/glendive_$*_idle.toml --only power --out build/signoff/glendive_$*_idle || status=1; \
+	scripts/idle_ratio_config $* build/signoff/glendive_$*/report.json $(IDLE_RATIO_MAX_$*) \
+	  > build/signoff/glendive_$*_idle_ratio.toml || status=1; \
+	signoff run build/signoff/glendive_$*_idle_ratio.toml --only bench,placement,slack,power,goals \
+	  --out build/signoff/glendive_$*_idle || status=1; \
 	$(MAKE) --no-print-directory KIT=$* own-checks || status=1; \
 	exit $$status
 
@@ -133,7 +140,8 @@ CTS_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER CTS
 	REPAIR_DONT_USE CTS_SETUP_MARGIN REPAIR_SETUP_ARGS ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE REMOVE_BUFFER_CHAINS \
 	EARLY_CLOCK_REGISTERS EARLY_CLOCK_PIN EARLY_CLOCK_LEVELS EARLY_CLOCK_BUFFER RESET_DELAY_CHAIN RESET_DELAY_STAGE RESET_PIN
 GRT_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_RC_LAYER ROUTE_ADJUSTMENTS ROUTE_FILL_CELLS HOLD_MARGIN \
-	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN REPAIR_DONT_USE REPAIR_SETUP_ARGS \
+	GRT_REPAIR_SETUP SETUP_MARGIN ANTENNA_MARGIN REPAIR_DONT_USE REPAIR_SETUP_ARGS REMOVE_BUFFER_CHAINS \
+	GRT_BUFFER_CHAIN_MIN \
 	ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE
 ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS
 ECO_SETTINGS := SLVT_TARGET VT_SWAP_MARGIN RESET_DELAY_CHAIN RESET_DELAY_STAGE RESET_PIN ROUTE_FILL_CELLS \

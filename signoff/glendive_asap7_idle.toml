@@ -6,3 +6,8 @@ include = ["signoff/glendive_asap7.limits.toml", "signoff/glendive_asap7.common.
 workload = "test=idle"
 from_ns = "idle_from_ns"
 to_ns = "idle_to_ns"
+
+# Release 1.1's idle target. make signoff adds the ratio against the whole run's workload power as a further goal.
+[[goal]]
+figure = "power_mw"
+max = 2.280
