@@ -1,6 +1,6 @@
 # ECO on the routed database: threshold-voltage recovery, timed on extracted parasitics
-# Setup sizing (ECO_SETUP_MARGIN, empty for none) times both corners
-if {$::env(ECO_SETUP_MARGIN) ne ""} {
+# Setup sizing (ECO_SETUP_MARGIN, empty for none) and the slew and hold repair (ECO_REPAIR) time both corners
+if {$::env(ECO_SETUP_MARGIN) ne "" || $::env(ECO_REPAIR)} {
   set corners {slow fast}
 }
 source flow/load.tcl
@@ -8,10 +8,14 @@ read_stage route
 set ::clock_tree_built 1
 source flow/sdc.tcl
 set_propagated_clock [all_clocks]
-if {$::env(ECO_SETUP_MARGIN) eq ""} {
-  read_spef $build/route.spef
-} else {
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
   source flow/eco_size.tcl
+} elseif {$::env(ECO_REPAIR)} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+  }
+} else {
+  read_spef $build/route.spef
 }
 
 set file $build/reports/eco_timing.txt
@@ -103,19 +107,69 @@ if {$::env(SLVT_TARGET) ne ""} {
   puts "SLVT cells swapped to LVT: $swapped"
 }
 
-# The reset synchronizer's delay chain, where RESET_DELAY_STAGE puts it here, is routed incrementally
+# The incremental route can stop on a pin that it finds no access to (DRT-1231), on a net that the ECO did not
+# touch. That net's wires are removed and the route runs again, at most three times.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {tee -variable ::eco_route_log [list detailed_route -output_drc $report -verbose 1]} message]} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_log -> pin]} {
+      error $message
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco route: no access point on $pin, routing [$net getName] again"
+    global_route -start_incremental
+    odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental
+  }
+}
+
+# Pins and places of each routed signal net, to find the nets that an edit touched
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] \
+      {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]}]]
+  }
+  return $pins
+}
+
+# The reset synchronizer's delay chain, where RESET_DELAY_STAGE puts it here, and the slew and hold repair
+# (ECO_REPAIR) are routed incrementally. Every net whose pins changed or moved loses its wires first.
 source flow/reset_delay.tcl
-if {$::env(RESET_DELAY_CHAIN) ne "" && $::env(RESET_DELAY_STAGE) eq "eco"} {
+set reset_delay [expr {$::env(RESET_DELAY_CHAIN) ne "" && $::env(RESET_DELAY_STAGE) eq "eco"}]
+if {$reset_delay || $::env(ECO_REPAIR)} {
+  set before [net_pins]
   remove_fillers
   global_route -start_incremental
-  set old_net [insert_reset_delay eco_reset_delay]
+  if {$reset_delay} {
+    insert_reset_delay eco_reset_delay
+  }
+  if {$::env(ECO_REPAIR)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
   detailed_placement
-  odb::dbWire_destroy [$old_net getWire]
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
+      odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+      incr touched
+    }
+  }
+  puts "eco: $touched routed nets lost their wires to be routed again"
   global_route -end_incremental
   filler_placement $::env(ROUTE_FILL_CELLS)
   global_connect
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  eco_detailed_route $build/reports/eco_drc.rpt
 }
 
 report_worst_slack -max -digits 3 >> $file

@@ -2,34 +2,34 @@ name,figure,value
 glendive_asap7,bench_idle_from_ns,3977
 glendive_asap7,bench_idle_to_ns,8977
 glendive_asap7,bench_symbol_cycles,4
-glendive_asap7,cell_area_um2,6640.32
+glendive_asap7,cell_area_um2,6635.27
 glendive_asap7,core_area_um2,10786.3
 glendive_asap7,die_area_um2,11268
 glendive_asap7,excepted_endpoints,334
 glendive_asap7,exceptions,16
-glendive_asap7,hold_slack_ns,0.00041
+glendive_asap7,hold_slack_ns,-0.000942
 glendive_asap7,max_delays_ns,8.25
 glendive_asap7,period_ns,1
-glendive_asap7,power_mw,20.6186
-glendive_asap7,setup_slack_ns,0.011755
-glendive_asap7,synth_cells,50613
+glendive_asap7,power_mw,19.6029
+glendive_asap7,setup_slack_ns,0.031225
+glendive_asap7,synth_cells,50533
 glendive_asap7,throughput_mbaud,250
-glendive_asap7,timed_endpoints,22141
-glendive_asap7,wire_length_um,216732
+glendive_asap7,timed_endpoints,22145
+glendive_asap7,wire_length_um,216371
 glendive_ihp,bench_idle_from_ns,16403
 glendive_ihp,bench_idle_to_ns,46523
 glendive_ihp,bench_symbol_cycles,4
-glendive_ihp,cell_area_um2,636161
+glendive_ihp,cell_area_um2,637148
 glendive_ihp,core_area_um2,988530
 glendive_ihp,die_area_um2,1.02079e+06
 glendive_ihp,excepted_endpoints,334
 glendive_ihp,exceptions,16
-glendive_ihp,hold_slack_ns,0.040989
+glendive_ihp,hold_slack_ns,0.055453
 glendive_ihp,max_delays_ns,44.072
 glendive_ihp,period_ns,6.024
-glendive_ihp,power_mw,70.6329
-glendive_ihp,setup_slack_ns,0.187943
-glendive_ihp,synth_cells,37170
+glendive_ihp,power_mw,66.1738
+glendive_ihp,setup_slack_ns,0.261873
+glendive_ihp,synth_cells,37298
 glendive_ihp,throughput_mbaud,41.5007
-glendive_ihp,timed_endpoints,17221
-glendive_ihp,wire_length_um,1.59171e+06
+glendive_ihp,timed_endpoints,17225
+glendive_ihp,wire_length_um,1.59338e+06

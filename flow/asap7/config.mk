@@ -97,4 +97,10 @@ export RESET_DELAY_CHAIN = BUFx2_ASAP7_75t_R 6
 export RESET_DELAY_STAGE = eco
 # No setup sizing after routing
 export ECO_SETUP_MARGIN =
+# Slew and hold repair on the routed parasitics of both corners: without it release 1.1's first layout missed
+# the slow corner's slew limit on the long net from the last flop of a scan chain to its scan_out buffer
+# (0.348 ns of 0.32) and fast-corner hold by 0.3 and 0.9 ps
+export ECO_REPAIR = 1
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_MARGIN = 2
 export RESET_PIN = RESETN

@@ -98,4 +98,8 @@ export RESET_DELAY_STAGE = cts
 # Setup sizing on the routed database, timed as sign-off times it: the third and fourth passes missed by
 # 0.090 and 0.046 ns on the LMS coefficient select, through single-drive gates on nets of 0.13 pF
 export ECO_SETUP_MARGIN = 0.05
+# No slew or hold repair after routing: sign-off found neither short, and the sizing keeps hold above its floor
+export ECO_REPAIR = 0
+export ECO_SLEW_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
 export RESET_PIN = RESET_B
