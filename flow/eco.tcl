@@ -153,6 +153,9 @@ if {$reset_delay || $::env(ECO_REPAIR)} {
     insert_reset_delay eco_reset_delay
   }
   if {$::env(ECO_REPAIR)} {
+    # Shift mode times hold from rst_n through the reset synchronizer's bypass, which the flow's constraints cut
+    unset_path_exceptions -hold -from [get_ports rst_n]
+    port_budget input clk 0.40 [get_ports rst_n]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }

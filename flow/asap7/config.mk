@@ -99,8 +99,10 @@ export RESET_DELAY_STAGE = eco
 export ECO_SETUP_MARGIN =
 # Slew and hold repair on the routed parasitics of both corners: without it release 1.1's first layout missed
 # the slow corner's slew limit on the long net from the last flop of a scan chain to its scan_out buffer
-# (0.348 ns of 0.32) and fast-corner hold by 0.3 and 0.9 ps
+# (0.348 ns of 0.32) and fast-corner hold by 0.3 ps (scan_in[3], which the flow's constraints saw at +4.4 ps, as
+# port budgets are counted differently) and 0.9 ps (rst_n in shift mode, which they do not time). At 6 ps the
+# repair takes 24 endpoints.
 export ECO_REPAIR = 1
 export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 6
 export RESET_PIN = RESETN
