@@ -101,8 +101,9 @@ export ECO_SETUP_MARGIN =
 # the slow corner's slew limit on the long net from the last flop of a scan chain to its scan_out buffer
 # (0.348 ns of 0.32) and fast-corner hold by 0.3 ps (scan_in[3], which the flow's constraints saw at +4.4 ps, as
 # port budgets are counted differently) and 0.9 ps (rst_n in shift mode, which they do not time). At 6 ps the
-# repair takes 24 endpoints.
+# repair takes 24 endpoints. The slew margin is 20%, because the flow read that net's slew at 277 ps on the
+# same parasitics where sign-off read 351 ps, and a margin of 10% left it alone (release 1.1's clean run).
 export ECO_REPAIR = 1
-export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 6
 export RESET_PIN = RESETN
