@@ -2,9 +2,11 @@ Integration notes
 =================
 
 Glendive is delivered as a hard macro for each product, with GDS, LEF, Liberty for every corner, the netlist and
-the constraints. This note says what the chip must provide around it. Its figures come from release 1.0, which
-``make signoff`` rebuilt from a clean checkout of e1b77c1 (run record *Release 1.0 from a clean checkout*), with
-layouts byte for byte those of the earlier clean rebuild of 9931198.
+the constraints. This note says what the chip must provide around it. The IHP figures come from release 1.1,
+which ``make signoff`` rebuilt from a clean checkout of cef0633 (run record *Release 1.1 from a clean checkout*).
+The ASAP7 figures come from release 1.0 (commit e1b77c1, run record *Release 1.0 from a clean checkout*), because
+the ASAP7 layout of the 1.1 candidate missed one slew item at sign-off. Release 1.1 adds two root clock gates and
+changes nothing at the ports.
 
 Hand-off package
 ----------------
@@ -164,18 +166,18 @@ Every instance of a column must get the same insertion delay, within the neighbo
      - 134.1 to 160.6 ps
      - 30.6 to 33.8 ps
    * - IHP, slow
-     - 1.154 to 1.657 ns
-     - 0.343 to 0.354 ns
+     - 1.179 to 1.666 ns
+     - 0.347 to 0.355 ns
    * - IHP, typ
-     - 0.748 to 1.085 ns
-     - 0.221 to 0.230 ns
+     - 0.764 to 1.068 ns
+     - 0.224 to 0.231 ns
    * - IHP, fast
-     - 0.512 to 0.760 ns
-     - 0.154 to 0.162 ns
+     - 0.529 to 0.751 ns
+     - 0.157 to 0.164 ns
 
 The shift views give the same figures on both levels. The specification holds the tree of ``clk`` to
 350 ps (ASAP7) and 2.7 ns (IHP) of insertion delay and to 80 ps and 0.6 ns of skew at the slow corner. The
-project's clock check measured 286.9 ps and 27.8 ps on ASAP7 and 2.003 ns and 0.528 ns on IHP on the final layouts,
+project's clock check measured 286.9 ps and 27.8 ps on ASAP7 and 2.012 ns and 0.512 ns on IHP on the final layouts,
 counted with the SDC's derates and the SDC's driver on the clock port, which the views leave out.
 
 An abutted pair was timed flat from the hand-off netlist and SPEF of each corner: through the chain in the
@@ -198,10 +200,10 @@ between neighbours:
      - 9.30 ns
    * - IHP, func
      - 0.224 ns
-     - 3.92 ns
+     - 3.85 ns
    * - IHP, shift
-     - 0.349 ns
-     - 35.75 ns
+     - 0.351 ns
+     - 35.94 ns
 
 Timing models
 -------------
@@ -323,11 +325,11 @@ and ``VSS`` straps alternating:
      - 37.8 um
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measured the macro's own share on the final
-layouts with the bench workload's power at the typical corner (20.62 mW on ASAP7, 70.63 mW on IHP), and it held
+layouts with the bench workload's power at the typical corner (20.62 mW on ASAP7, 66.17 mW on IHP), and it held
 every pin strap at the supply voltage along its whole length. The rest of the 3% is left for the chip's grid up to
 the pins:
 
-.. list-table:: Static IR drop (whole sign-off run on the layouts of 9931198)
+.. list-table:: Static IR drop (whole sign-off runs of releases 1.0 on ASAP7 and 1.1 on IHP)
    :header-rows: 1
 
    * - level, rail
@@ -344,11 +346,11 @@ the pins:
      - 18.4 mV (2.63%)
    * - IHP, ``VDD``
      - 36 mV of 1.20 V
-     - 1.135 mV (0.095%)
-     - 34.9 mV (2.905%)
+     - 0.854 mV (0.071%)
+     - 35.1 mV (2.93%)
    * - IHP, ``VSS``
      - 36 mV
-     - 1.06 mV (0.088%)
+     - 1.05 mV (0.088%)
      - 34.9 mV (2.91%)
 
 The macro's share holds only when the chip's grid meets every strap along its length, as the analysis assumed, so
@@ -424,7 +426,7 @@ On IHP, each signal pin of the LEF carries the antenna figures of the cells on i
 chip's router checks and repairs the nets that it routes to the macro: ``ANTENNAGATEAREA`` (with
 ``ANTENNAMODEL OXIDE1``) is the gate area of every cell input on the net, and ``ANTENNADIFFAREA`` the diffusion of
 the cells that drive it, antenna diodes included. ``flow/views_antenna.py`` adds them to what ``write_abstract_lef``
-writes, from the cell LEF as the final database holds it. On the layout rebuilt from a clean checkout of 9931198
+writes, from the cell LEF as the final database holds it. On the release 1.1 layout (a clean checkout of cef0633)
 they range from 0.1092 to 2.9016 um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has
 none. The macro's own wire between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip
 that checks a ratio close to its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The

@@ -518,9 +518,9 @@ Clock budgets
      - 40 ps
      - 250 ps
    * - enable of a root gate from a leaf register: the period less the setup uncertainty and the clock's delay from
-       the gate to the leaves
-     - about 650 ps
-     - about 3.5 ns
+       the gate to the leaves (``u_cg_report`` in release 1.1, 122 ps and 0.92 ns), before the gate's own setup
+     - 848 ps
+     - 4.92 ns
    * - inputs ``rx*``: external delay 40%, left inside
      - 600 ps
      - 3.61 ns

@@ -403,7 +403,76 @@ later run with it.
      - 0
      - 636,161 um2
      - ``release_1_0.rst``
-
+   * - 1.1 first tree: tree builder stopped on the gated clock's name ``clk_regs``
+     - both
+     - clock tree (crash)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``idle_gating.rst``
+   * - 1.1, chains of 35, 17 and 10 rebuffer cells left by global route's repair, stopped
+     - ihp
+     - global route
+     - -0.509 ns
+     - -0.868 ns
+     - +0.053 ns
+     - 0
+     -
+     -
+     - ``idle_gating.rst``
+   * - 1.1, chains of three or more removed at global route (development, 5c9e74c)
+     - ihp
+     - GDS, SIGNOFF PASS
+     - +0.262 ns
+     - 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 637,148 um2
+     - ``idle_gating.rst``
+   * - 1.1, ECO with DRT-1231 retry (development, 98b8c10)
+     - asap7
+     - GDS, SIGNOFF FAIL (slew 0.348 ns, hold -0.9 ps)
+     - +31.2 ps
+     - 0
+     - -0.9 ps
+     - 0
+     - 0
+     - 6,635 um2
+     - ``idle_gating.rst``
+   * - release 1.1 candidate, clean checkout of cef0633, ``make signoff RELEASE=1``
+     - asap7
+     - GDS, SIGNOFF FAIL (slew 0.351 ns)
+     - +24.7 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 6,637 um2
+     - ``release_1_1.rst``
+   * - release 1.1, clean checkout of cef0633, ``make signoff RELEASE=1``
+     - ihp
+     - GDS, SIGNOFF PASS (release)
+     - +0.262 ns
+     - 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 637,148 um2
+     - ``release_1_1.rst``
+   * - 1.1, ECO slew margin 20% on the route of cef0633 (development)
+     - asap7
+     - GDS, SIGNOFF PASS
+     - +30.2 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 6,638 um2
+     - ``idle_gating.rst``
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
 ``glendive_ihp_placed.png``. The final layouts with their wires are ``glendive_asap7_final.png`` and

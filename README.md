@@ -14,41 +14,62 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ![ASAP7 level, final layout](runs/glendive_asap7_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e1b77c1. `make signoff RELEASE=1` in a fresh clone of it, with an empty `build/`, rebuilt
-both levels from the RTL to GDS, views and the hand-off packages, ran the whole `signoff run --release` of each
-level, the idle power and the own checks (`runs/release_1_0.rst`). `make` exited with status 0, both levels ended
-in SIGNOFF PASS with the release bars and the lock compared (ASAP7 28 groups, IHP 29), and every own check passed.
-The routed and final databases are byte for byte those of the earlier clean rebuild of 9931198. Later commits
-change only records and documents.
+Release 1.1 is commit cef0633, signed off for the IHP product. It adds two root clock gates, one for frame control's report register and one for
+the compute side of the register interface, which cut the idle power of both products (specification, *Clock
+gating*, and `runs/idle_gating.rst`). The function at every port and register is that of release 1.0, and the
+testbench is the same. `make signoff RELEASE=1` in a fresh clone of cef0633, with an empty `build/`, rebuilt both
+levels from the RTL to GDS, views and the hand-off packages, ran the whole `signoff run --release` of each level,
+the idle run with its goals and the own checks (`runs/release_1_1.rst`). IHP ended in SIGNOFF PASS with the
+release bars, the lock and the record compared (29 groups), and every IHP own check passed. ASAP7 missed one item:
+three pins of one net, from the last flop of a scan chain to its `scan_out` buffer, are over the slow corner's slew
+limit (0.351 ns of 0.32 ns). Every other ASAP7 group and own check passed. Release 1.1 is therefore complete for
+the IHP product only, and the ASAP7 product stays at release 1.0 until a clean-checkout run of a fixed commit
+passes. Commit 458b55d raises the ASAP7 ECO's slew margin from 10% to 20%, which buffers that net. The ASAP7
+layout rebuilt from cef0633's route with that margin, in the project's checkout, ended its whole `signoff run` in
+SIGNOFF PASS (worst slew 0.278 ns, setup +30.2 ps, hold +5.7 ps) and its idle run passed its goals, but its views
+and own checks were not run again, and no clean-checkout release run of the fixed commit has been made.
+
+Release 1.0 is commit e1b77c1 (`runs/release_1_0.rst`). Its RTL, scripts and configuration rebuild it: clone the
+repository, check out e1b77c1 and run `make signoff RELEASE=1` with an empty `build/`.
 
 ## Targets and results
 
-The figures come from that release run at e1b77c1 (RTL frozen at 661b77a). Slack is at the slow corner with 5%
-derates and 3% setup uncertainty, and parasitics are extracted from the final layout.
+The figures come from the release 1.1 run at cef0633, where the ASAP7 column is that of a layout that is not signed
+off (slew row). Release 1.0's ASAP7 figures are in `runs/release_1_0.rst`. Slack is at the slow corner with 5% derates
+and 3% setup uncertainty, and parasitics are extracted from the final layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
 |---|---|---|---|---|
 | throughput (`FIGURE symbol_cycles`) | 4 cycles, 250 Mbaud | 4, 250 Mbaud | 4 cycles, 41.5 Mbaud | 4, 41.5 Mbaud |
-| setup slack, func, slow corner | 0 | +11.8 ps | 0 | +0.188 ns |
-| hold slack, worst mode and corner | 0 | +0.4 ps (FF) | 0 | +41.0 ps (fast) |
-| clk insertion delay, slow corner (`check_clock`) | 350 ps | 286.9 ps | 2.7 ns | 2.003 ns |
-| clk skew, slow corner (`check_clock`) | 80 ps | 27.8 ps | 0.6 ns | 0.528 ns |
-| port registers from the mean arrival (`check_clock`) | 40 ps | 8.7 ps | 250 ps | 153 ps |
-| SLVT share of cells (`check_vt`) | 25% | 23.5% | | one flavour |
-| idle power over workload power, sign-off command (`idle` run) | 15% | 11.06% (2.280 of 20.62 mW) | 15% | 14.88% (10.51 of 70.63 mW) |
-| idle power over workload power (`check_power_ratio`, duty 1/2) | 15% | 9.78% | 15% | 13.39% |
-| static IR drop per rail (sign-off) | 3% | 0.40% | 3% | 0.095% |
+| setup slack, func, slow corner | 0 | +24.7 ps | 0 | +0.262 ns |
+| hold slack, worst mode and corner | 0 | +5.9 ps (FF) | 0 | +55.5 ps (fast) |
+| clk insertion delay, slow corner (`check_clock`) | 350 ps | 290.5 ps | 2.7 ns | 2.012 ns |
+| clk skew, slow corner (`check_clock`) | 80 ps | 28.6 ps | 0.6 ns | 0.512 ns |
+| port registers from the mean arrival (`check_clock`) | 40 ps | 17.0 ps | 250 ps | 87 ps |
+| SLVT share of cells (`check_vt`) | 25% | 23.7% | | one flavour |
+| idle power over workload power, sign-off command (`idle` run) | 15% | 6.18% (1.211 of 19.60 mW) | 15% | 7.85% (5.19 of 66.17 mW) |
+| idle power over workload power (`check_power_ratio`, duty 1/2) | 15% | 5.22% | 15% | 7.22% |
+| static IR drop per rail (sign-off) | 3% | 0.41% | 3% | 0.088% |
+| slew, worst pin at the slow corner (sign-off) | 0.32 ns | 0.351 ns, missed | Liberty limits | passing |
 | routing, antennas, DRC, LVS (sign-off) | clean | clean | clean | clean |
 | Liberty views at the SDC's point, every corner and mode (`check_liberty`) | 5 ps | 0.5 ps | 50 ps | 0.6 ps |
-| Liberty views in an abutted pair and behind a weak driver (`check-liberty-use`) | 5 ps | 0.7 ps, 1.4 ps | 50 ps | 1.5 ps, 2.5 ps |
+| Liberty views in an abutted pair and behind a weak driver (`check-liberty-use`) | 5 ps | 0.7 ps, 1.6 ps | 50 ps | 1.2 ps, 2.3 ps |
 | die, 2:1 (bound of the locked limits) | 11,600 um2 | 150.12 x 75.06 um, 11,268 um2 | 1,035,000 um2 | 1428.84 x 714.42 um, 1,020,792 um2 |
-| utilization after global placement (`check_floorplan`) | 58% | 59.6% | 58% | 58.8% |
-| cells at synthesis (planned) | 46,000 | 50,613 | 29,000 | 37,170 |
-| cell area of the final layout | | 6,640 um2 | | 636,161 um2 |
+| utilization after global placement (`check_floorplan`) | 58% | 59.5% | 58% | 58.7% |
+| cells at synthesis (planned) | 46,000 | 50,533 | 29,000 | 37,298 |
+| cell area of the final layout | | 6,637 um2 | | 637,148 um2 |
 | line and branch coverage | 90% | 99.9%, 98.0% | 90% | 99.9%, 98.0% |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 18 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 19 |
+
+Release 1.1's own targets for the change, held as goals in the idle and whole configurations:
+
+| goal | ASAP7 | ASAP7 measured | IHP | IHP measured |
+|---|---|---|---|---|
+| idle power, sign-off command, typical corner | 2.280 mW (release 1.0) | 1.211 mW | 8.45 mW | 5.19 mW (10.51 in 1.0) |
+| idle over the same layout's workload power | 11.06% (release 1.0) | 6.18% | 12.0% | 7.85% |
+| workload power | 20.82 mW (1% over 1.0) | 19.60 mW (20.62 in 1.0) | 71.33 mW (1% over 1.0) | 66.17 mW (70.63 in 1.0) |
 
 Hold is the sign-off command's worst over both modes and every corner. The clock rows are the project's own
 measure over every register of `clk` at each corner, on the final database with the view corner's SPEF. No SDC
@@ -58,45 +79,48 @@ sets a transition limit on clock paths, so the own clock-slew measure does not a
 
 Closed:
 
-* Release 1.0 signs off both levels from a clean checkout in one `make` (`runs/release_1_0.rst`). The outline
-  bound of the locked limits holds on both levels, and whole runs from the project's checkout ended in SIGNOFF
-  PASS with the lock, goals and record compared (`runs/outline_goal_signoff.rst`).
-* Idle power is measured by the sign-off command too, from the bench's `idle` run (`signoff/glendive_KIT_idle.toml`,
-  `runs/idle_power.rst`). Its ratio is higher than the own check's, by the real duties of the pins and the
-  workload's window, and both pass on both levels.
-* The Liberty views agree with the layout where a chip uses them: in place of either instance of an abutted pair
-  and at the west and east ports behind the kit's smallest buffer with four times the load, every corner and mode
-  (`make check-liberty-use`). For this the input checks became tables over slew, and the ASAP7 shift views gained
-  the scan pins of chains 0 to 6, which they had left untimed.
+* Release 1.1 signs off the IHP product from a clean checkout in one `make` (`runs/release_1_1.rst`), and release
+  1.0 (e1b77c1) remains the signed-off release of the ASAP7 product (`runs/release_1_0.rst`).
+* Idle power is cut by gating the registers that hold still in idle: IHP's idle power fell from 10.51 to 5.19 mW and
+  its ratio from 14.88% to 7.85%, and ASAP7's from 2.280 to 1.211 mW (`runs/idle_gating.rst`, with the
+  before-and-after figures by unit). The change was reviewed before the RTL (fourth table of
+  `doc/design_review.rst`), and four planted faults in the new enables each fail a bench run.
+* The Liberty views agree with the layout at the SDC's point and where a chip uses them: in place of either instance
+  of an abutted pair and at the west and east ports behind the kit's smallest buffer with four times the load, every
+  corner and mode (`make check-liberty`, `make check-liberty-use`).
 * `make handoff` leaves each product's GDS, LEF, Liberty set, netlist, SPEF per corner, SDC per mode and chain map
-  in `build/handoff/glendive_KIT/`, with the commit that built them. The ASAP7 LEF leaves M7 to the chip but for
-  the grid's 378 via landings, the IHP slow and fast SPEF carry sign-off's capacitance spread, and the IHP LEF
-  gives each signal pin its antenna figures. The integration notes (`doc/integration.rst`) list each file and
-  cover clocks, resets, column programming, pin layers, supplies and the IR budget, antennas and test pins.
-* The IHP level closed setup in five passes (`runs/ihp_setup_closure.rst`), and its grid has Metal5 straps
-  (`runs/ihp_grid_metal5.rst`).
+  in `build/handoff/glendive_KIT/`, with the commit that built them. The integration notes (`doc/integration.rst`)
+  list each file and cover clocks, resets, column programming, pin layers, supplies and the IR budget, antennas and
+  test pins.
 * The bench's twelve runs include the `RX_OVERRUNS` saturation, the `ACT_COUNT` wrap, the `test_mode` reset bypass
   and the idle run, each seen to fail on a planted fault in `tests/cases/bad/rtl/`.
-* `make ci` passed in a fresh clone with an empty HOME on e1b77c1 in 8 minutes.
+* `make ci` passed in a fresh clone with an empty HOME on cef0633 (24 minutes beside the release run).
 
 Open:
 
-* ASAP7 hold closes at FF with 0.4 ps to spare, on the scan path from `u_regs/lms_step[3]` to `lms_step[2]`.
-* IHP idle power is 14.88% of the workload's by the sign-off command, 0.12 points under the limit. Frame
-  control's ungated flops are the first place to gate if that margin has to grow.
+* The bench cannot see three terms of the register gate's enable (the bridge's decode, act and capture stages),
+  because the synchronized request covers them in every order of events that the two synchronizers allow. A bridge
+  without the decode term passed every bench run. The terms are kept so that the register file never acts on a
+  stale decode.
+* Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
+  (the specification leaves free whether an access taken before `hresetn` commits), the fabric-running term of
+  the bridge's start condition stuck at 1 (redundant, since the copy it enables is loaded again before use), and on
+  IHP a loop bound of a delay-line reset (visible only after a reset shorter than its minimum). No better test was
+  found for them, and the bench is locked for release 1.1.
+* The ASAP7 product has no release 1.1 yet: the fix for its slew miss is signed off only in the project's checkout.
+* On ASAP7 the ECO's incremental route stops once on a pin it finds no access to (DRT-1231,
+  `u_lms/old_i3[15]`'s scan enable), on a net the ECO did not touch. The stage routes that net again and goes on,
+  but the route then ends with 179 spacing violations between clock nets with a non-default rule and the rails,
+  which the sign-off router check (held to the LEF's spacing) and the DRC deck pass.
+* The flow stacks the root gates beside the clock pin before the tree is built, but in the built tree each stands
+  near its registers. The idle figures are measured on that tree.
 * `make check-stack` leaves out the instances' own wire on the nets that join them. The flat pair inside
   `make check-liberty-use` includes it, and its figures are the ones the integration notes give.
 * The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout.
 * The IHP LEF's antenna figures leave out the macro's own wire between a pin and its cells, and no chip-level
-  antenna check has been run on them.
-* Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
-  (the specification leaves free whether an access taken before `hresetn` commits), the fabric-running term of
-  the bridge's start condition stuck at 1 (the term is redundant, since the copy it enables is loaded again before
-  use), reset enables of the report register and a delay-line entry (each visible only after a reset shorter than
-  its minimum). No better test was found for them.
-* The idle run's planted fault is caught before its quiet window begins, so the window's own checks have not been
-  seen to fail on a fault of their own. Glitch power is left out of both idle measures, and `hclk` stopped was
-  not measured.
+  antenna check has been run on them. No chip-level use of the package was tried.
+* Glitch power is left out of both idle measures, `hclk` stopped was not measured, and the idle case has `ACT_EN`
+  low (with it high, the report gate opens from each strobe until its report has left).
 
 ## Tools
 
