@@ -261,6 +261,18 @@ check-power:
 	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF)))
 check-reset:
 	scripts/reset_4state $(KIT)
+# Idle power in two cases beside the sign-off's idle run, against the same workload and bound: hclk stopped, and
+# ACT_EN high with a frame strobe every 64 cycles (the closest spacing that the specification allows). Not part of
+# own-checks; the figures go to the run records and the integration notes.
+.PHONY: power-cases
+power-cases:
+	status=0; \
+	for case in hclk_stop=1 act_frame_cycles=64; do \
+	  echo "power case +$$case"; \
+	  scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF))) --idle-args "+$$case" \
+	    --work build/checks/$(KIT)/power_$${case%%=*} || status=1; \
+	done; \
+	exit $$status
 # Liberty views against the block's own boundary timing, at every view corner and mode
 check-liberty: $(BUILD_DIR)/kit_typ.libs
 	status=0; \

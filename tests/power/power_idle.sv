@@ -1,10 +1,15 @@
-// Idle stimulus of glendive for the power ratio: reset, configuration, then the clocks alone (Verilator only)
+// Idle stimulus of glendive for the power ratio: reset, configuration, then the clocks alone (Verilator only).
+// Two variants by plusarg: +act_frame_cycles=N sets ACT_EN and sends a frame strobe every N cycles of the window
+// (64 is the closest spacing that the specification allows), and +hclk_stop=1 holds hclk low through the window.
 `timescale 1ns/1ps
 
 module power_idle;
   real clk_ns = 1.0;
   real hclk_ns = 2.5;
   int idle_cycles = 4000;
+  int act_frame_cycles = 0;
+  int hclk_stop = 0;
+  bit hclk_run = 1'b1;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -47,11 +52,14 @@ module power_idle;
     void'($value$plusargs("period_ns=%f", clk_ns));
     void'($value$plusargs("hclk_ns=%f", hclk_ns));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("act_frame_cycles=%d", act_frame_cycles));
+    void'($value$plusargs("hclk_stop=%d", hclk_stop));
+    if (act_frame_cycles != 0 && act_frame_cycles < 64) $fatal(1, "act_frame_cycles %0d below 64", act_frame_cycles);
     fork
       forever #(clk_ns / 2.0) clk = ~clk;
       begin
         #(0.301);
-        forever #(hclk_ns / 2.0) hclk = ~hclk;
+        forever #(hclk_ns / 2.0) hclk = hclk_run ? ~hclk : 1'b0;
       end
     join_none
   end
@@ -76,11 +84,30 @@ module power_idle;
 
   initial $display("POWER SCOPE %m.dut");
 
-  // Reset, configuration, drain, then the idle window. The toggle counts start from zero at the window, and the
-  // simulator writes them out at $finish.
   logic [31:0] value;
+  logic [31:0] control;
   logic error;
   bit recording = 1'b0;
+
+  // Frame strobes through the window, one cycle long, driven between clk's rising edges; the reports that leave
+  // on the chain are counted at the ports, so that no bus transfer falls in the window
+  int strobes = 0;
+  int reports = 0;
+  initial begin
+    wait (recording);
+    if (act_frame_cycles) forever begin
+      @(negedge clk);
+      frm_in = 1'b1;
+      strobes++;
+      @(negedge clk);
+      frm_in = 1'b0;
+      repeat (act_frame_cycles - 1) @(negedge clk);
+    end
+  end
+  always @(posedge clk) if (recording && rpt_out_valid && rpt_out_first) reports++;
+
+  // Reset, configuration, drain, then the idle window. The toggle counts start from zero at the window, and the
+  // simulator writes them out at $finish.
   initial begin
     int polls;
     rst_n = 1'b0;
@@ -94,17 +121,22 @@ module power_idle;
     for (polls = 0; polls < 100 && !value[0]; polls++) transfer(1'b0, 12'h004, '0, value, error);
     if (!value[0]) $fatal(1, "BRIDGE.READY not seen after %0d reads", polls);
 
-    // QAM_M 6 with LMS, the postcursor estimator and activation off
-    transfer(1'b1, 12'h010, 32'h0000_0060, value, error);
+    // QAM_M 6 with LMS and the postcursor estimator off, and activation off unless strobes are asked for
+    control = act_frame_cycles ? 32'h0000_0064 : 32'h0000_0060;
+    transfer(1'b1, 12'h010, control, value, error);
     transfer(1'b0, 12'h010, '0, value, error);
-    if (error || value !== 32'h0000_0060) $fatal(1, "CTRL reads %h after configuration", value);
+    if (error || value !== control) $fatal(1, "CTRL reads %h after configuration, not %h", value, control);
 
+    // The last transfer ends at a falling hclk edge, so hclk stops low after a whole cycle
+    if (hclk_stop) hclk_run = 1'b0;
     repeat (200) @(posedge clk);
+    $display("POWER CASE act_frame_cycles %0d hclk_stop %0d", act_frame_cycles, hclk_stop);
     $display("POWER WINDOW %0.3f ns", $realtime);
     $c("Verilated::threadContextp()->coveragep()->zero();");
     recording = 1'b1;
     repeat (idle_cycles) @(posedge clk);
     #(clk_ns / 4.0);
+    if (act_frame_cycles) $display("POWER STROBES %0d REPORTS %0d", strobes, reports);
     $display("POWER END %0.3f ns", $realtime);
     $finish;
   end
