@@ -2,11 +2,9 @@ Integration notes
 =================
 
 Glendive is delivered as a hard macro for each product, with GDS, LEF, Liberty for every corner, the netlist and
-the constraints. This note says what the chip must provide around it. The IHP figures come from release 1.1,
-which ``make signoff`` rebuilt from a clean checkout of cef0633 (run record *Release 1.1 from a clean checkout*).
-The ASAP7 figures come from release 1.0 (commit e1b77c1, run record *Release 1.0 from a clean checkout*), because
-the ASAP7 layout of the 1.1 candidate missed one slew item at sign-off. Release 1.1 adds two root clock gates and
-changes nothing at the ports.
+the constraints. This note says what the chip must provide around it. The figures of both products come from
+release 1.1, which ``make signoff RELEASE=1`` rebuilt from a clean checkout of c219c6c (run record *Release 1.1
+from a clean checkout*). Release 1.1 adds two root clock gates to release 1.0 and changes nothing at the ports.
 
 Hand-off package
 ----------------
@@ -157,14 +155,14 @@ Every instance of a column must get the same insertion delay, within the neighbo
      - ``clk``, min to max
      - ``hclk``, min to max
    * - ASAP7, slow
-     - 205.3 to 241.6 ps
-     - 46.3 to 50.7 ps
+     - 208.6 to 243.3 ps
+     - 45.7 to 50.3 ps
    * - ASAP7, typ
-     - 159.5 to 187.9 ps
-     - 36.0 to 39.6 ps
+     - 161.8 to 192.9 ps
+     - 35.7 to 39.3 ps
    * - ASAP7, fast
-     - 134.1 to 160.6 ps
-     - 30.6 to 33.8 ps
+     - 135.8 to 164.9 ps
+     - 30.3 to 33.4 ps
    * - IHP, slow
      - 1.179 to 1.666 ns
      - 0.347 to 0.355 ns
@@ -177,7 +175,7 @@ Every instance of a column must get the same insertion delay, within the neighbo
 
 The shift views give the same figures on both levels. The specification holds the tree of ``clk`` to
 350 ps (ASAP7) and 2.7 ns (IHP) of insertion delay and to 80 ps and 0.6 ns of skew at the slow corner. The
-project's clock check measured 286.9 ps and 27.8 ps on ASAP7 and 2.012 ns and 0.512 ns on IHP on the final layouts,
+project's clock check measured 291.2 ps and 28.3 ps on ASAP7 and 2.012 ns and 0.512 ns on IHP on the final layouts,
 counted with the SDC's derates and the SDC's driver on the clock port, which the views leave out.
 
 An abutted pair was timed flat from the hand-off netlist and SPEF of each corner: through the chain in the
@@ -193,11 +191,11 @@ between neighbours:
      - lower instance's clock late (hold), fast corner
      - lower instance's clock early (setup), slow corner
    * - ASAP7, func
-     - 59.0 ps
-     - 616 ps
+     - 72.6 ps
+     - 568 ps
    * - ASAP7, shift
-     - 63.6 ps
-     - 9.30 ns
+     - 53.3 ps
+     - 9.29 ns
    * - IHP, func
      - 0.224 ns
      - 3.85 ns
@@ -325,11 +323,11 @@ and ``VSS`` straps alternating:
      - 37.8 um
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measured the macro's own share on the final
-layouts with the bench workload's power at the typical corner (20.62 mW on ASAP7, 66.17 mW on IHP), and it held
+layouts with the bench workload's power at the typical corner (19.60 mW on ASAP7, 66.17 mW on IHP), and it held
 every pin strap at the supply voltage along its whole length. The rest of the 3% is left for the chip's grid up to
 the pins:
 
-.. list-table:: Static IR drop (whole sign-off runs of releases 1.0 on ASAP7 and 1.1 on IHP)
+.. list-table:: Static IR drop (whole sign-off runs of release 1.1)
    :header-rows: 1
 
    * - level, rail
@@ -338,12 +336,12 @@ the pins:
      - left to the chip
    * - ASAP7, ``VDD``
      - 21 mV of 0.70 V
-     - 2.81 mV (0.40%)
-     - 18.2 mV (2.60%)
+     - 2.88 mV (0.41%)
+     - 18.1 mV (2.59%)
    * - ASAP7, ``VSS``
      - 21 mV
-     - 2.57 mV (0.37%)
-     - 18.4 mV (2.63%)
+     - 2.25 mV (0.32%)
+     - 18.8 mV (2.68%)
    * - IHP, ``VDD``
      - 36 mV of 1.20 V
      - 0.854 mV (0.071%)
@@ -356,6 +354,36 @@ the pins:
 The macro's share holds only when the chip's grid meets every strap along its length, as the analysis assumed, so
 each strap should be fed at many points rather than from its ends. No dynamic drop and no drop at the slow corner
 have been analysed.
+
+A standby instance (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer) closes every clock
+gate and clocks only the registers that the specification's *Clock gating* leaves on the free clock. The sign-off
+command measured its power from the bench's idle run at the typical corner: 1.211 mW on ASAP7 and 5.19 mW on IHP,
+6.18% and 7.85% of the workload figures above. The project's own measure (``make check-power`` and ``make
+power-cases``: toggles of the final netlist in Verilator over a 4,000-cycle window, power at the typical corner
+with the typical SPEF and a duty of 0.5 on every pin) gives two more cases against its own workload figure, 20.36
+mW on ASAP7 and 67.92 mW on IHP:
+
+.. list-table:: Idle power by case, ``check_power_ratio`` on the release 1.1 layouts
+   :header-rows: 1
+
+   * - case
+     - ASAP7
+     - IHP
+   * - both clocks running, ``ACT_EN`` low (the sign-off idle case)
+     - 1.064 mW (5.23%)
+     - 4.901 mW (7.22%)
+   * - ``hclk`` held low
+     - 0.965 mW (4.74%)
+     - 4.503 mW (6.63%)
+   * - ``ACT_EN`` high, a frame strobe every 64 cycles
+     - 1.276 mW (6.27%)
+     - 5.718 mW (8.42%)
+
+With ``ACT_EN`` high, each strobe makes an activation and a report, so frame control's report gate opens from the
+strobe until the report has left; 64 cycles is the closest spacing of strobes that the specification allows, so
+longer frames draw less. The third case is an instance at the head of a column: an instance lower down also
+forwards the reports of those above it through its free-running chain registers, which no run has measured.
+Glitch power is left out of every figure.
 
 Test
 ----
@@ -426,7 +454,7 @@ On IHP, each signal pin of the LEF carries the antenna figures of the cells on i
 chip's router checks and repairs the nets that it routes to the macro: ``ANTENNAGATEAREA`` (with
 ``ANTENNAMODEL OXIDE1``) is the gate area of every cell input on the net, and ``ANTENNADIFFAREA`` the diffusion of
 the cells that drive it, antenna diodes included. ``flow/views_antenna.py`` adds them to what ``write_abstract_lef``
-writes, from the cell LEF as the final database holds it. On the release 1.1 layout (a clean checkout of cef0633)
+writes, from the cell LEF as the final database holds it. On the release 1.1 layout
 they range from 0.1092 to 2.9016 um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has
 none. The macro's own wire between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip
 that checks a ratio close to its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The

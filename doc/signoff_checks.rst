@@ -121,7 +121,17 @@ The bad input is ``tests/cases/check_power_ratio/busy_idle.sv``, an idle stimulu
 and the postcursor estimator on, given to the script with ``--idle``. On the ASAP7 clock-tree database it failed
 with ``FAIL  idle power 17.54 mW is 82.84% of the workload's 21.17 mW, at most 15%``. On the layouts that
 ``make signoff`` rebuilt from a clean checkout of 9931198 the check passed at 9.78% on ASAP7 (2.091 of 21.37 mW)
-and 13.39% on IHP (9.661 of 72.17 mW). Each level takes 10 to 15 minutes, most of it in the two Verilator builds.
+and 13.39% on IHP (9.661 of 72.17 mW), and on those of release 1.1 (c219c6c) at 5.23% (1.064 of 20.36 mW) and
+7.22% (4.901 of 67.92 mW). Each level takes 3 to 15 minutes, most of it in the two Verilator builds.
+
+``make power-cases`` runs the same check twice more with plusargs of the idle stimulus (``--idle-args``):
+``+hclk_stop=1`` holds ``hclk`` low from the end of configuration, and ``+act_frame_cycles=64`` sets ``ACT_EN`` and
+sends a frame strobe every 64 cycles of the window. The stimulus prints the case and, with strobes, how many
+strobes it sent and how many reports left on the chain ports; the script fails when the case line is missing or
+when strobes sent no report. Given ``+act_frame_cycles=64 +idle_cycles=3`` on the IHP layout of release 1.1, one
+strobe and no report fell in the window and it failed with ``FAIL  check_power_ratio: the idle run with strobes
+sent no report``. The figures of the release 1.1 layouts are in the run record *Release 1.1 from a clean checkout*
+and the integration notes.
 
 Idle power from the sign-off command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +167,7 @@ On the layouts rebuilt from 9931198, with the workload power of the whole sign-o
      - 13.39%
 
 The two methods differ by 1.3 and 1.5 points of the ratio, for two reasons. First, the own check takes every pin at
-a duty of one half. We set the command's own activity files to a duty of one half and ran its power script again:
+a duty of one half. With the command's own activity files set to a duty of one half, its power script was run again:
 the idle figures fell to 2.091 mW on ASAP7 and 9.662 mW on IHP, within 0.01% of the own check's, and the workload
 figures to 20.38 mW and 69.85 mW. The real duties raise idle power by about 9% on both levels. On IHP all of it is
 internal power of the flip-flops (4.35 mW against 3.50 mW), whose clock-pin power in the kit's Liberty depends on

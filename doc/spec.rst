@@ -46,7 +46,7 @@ Conventions
 
 Edges are rising edges of ``clk`` unless ``hclk`` is named. An input is *sampled at edge k* when its value just
 before edge ``k`` is taken. An output *changes at edge k* when the register that drives it is loaded at edge ``k``.
-All values are two's complement integers. We write ``sat_w(v)`` for ``v`` limited to the range of a signed ``w``-bit
+All values are two's complement integers. ``sat_w(v)`` stands for ``v`` limited to the range of a signed ``w``-bit
 number and ``rnd(v, s)`` for ``floor((v + 2^(s-1)) / 2^s)`` when ``s`` is at least 1 and for ``v`` when ``s`` is 0
 (round half up). ``>>>`` is an arithmetic shift right.
 

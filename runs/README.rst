@@ -453,7 +453,7 @@ later run with it.
      - 0
      - 6,637 um2
      - ``release_1_1.rst``
-   * - release 1.1, clean checkout of cef0633, ``make signoff RELEASE=1``
+   * - release 1.1 candidate, clean checkout of cef0633, ``make signoff RELEASE=1``
      - ihp
      - GDS, SIGNOFF PASS (release)
      - +0.262 ns
@@ -473,6 +473,26 @@ later run with it.
      - 0
      - 6,638 um2
      - ``idle_gating.rst``
+   * - release 1.1, clean checkout of c219c6c, ``make signoff RELEASE=1``
+     - asap7
+     - GDS, SIGNOFF PASS (release)
+     - +30.2 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 6,638 um2
+     - ``release_1_1.rst``
+   * - release 1.1, clean checkout of c219c6c, ``make signoff RELEASE=1``
+     - ihp
+     - GDS, SIGNOFF PASS (release)
+     - +0.262 ns
+     - 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 637,148 um2
+     - ``release_1_1.rst``
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
 ``glendive_ihp_placed.png``. The final layouts with their wires are ``glendive_asap7_final.png`` and

@@ -3,9 +3,9 @@ Root gates for idle power (release 1.1)
 
 Release 1.0 left IHP's idle power at 14.88% of the workload's by the sign-off command, 0.12 points inside the
 specification's 15% (*Idle power measured by the sign-off command*). Frame control's report register and the compute
-side of the register interface sat on the ungated clock and changed only at an activation or a host access. We put
-them behind two new root gates, ``u_cg_report`` and ``u_cg_regs`` (specification, *Clock gating*), after the change
-had been reviewed (fourth table of the design review). This record covers the development runs in the project's
+side of the register interface sat on the ungated clock and changed only at an activation or a host access. Release
+1.1 puts them behind two new root gates, ``u_cg_report`` and ``u_cg_regs`` (specification, *Clock gating*), after
+the change had been reviewed (fourth table of the design review). This record covers the development runs in the project's
 checkout, from the first synthesis of the new RTL to both levels' whole sign-off runs. The release run that
 followed is *Release 1.1 from a clean checkout*.
 
@@ -54,7 +54,7 @@ driving the next alone, within 60 um:
 
 Global route's setup repair had left chains of 35, 17 and 10 such cells (release 1.0's layout had chains of 6, 4
 and 3). The clock-tree stage already removes chains, but global route did not, because pairs there had been
-repeaters on long wires. We stopped the run before detailed routing. Global route now removes chains of three or
+repeaters on long wires. The run was stopped before detailed routing. Global route now removes chains of three or
 more (``GRT_BUFFER_CHAIN_MIN``) and repairs again without buffering. The next run reached global route at
 -0.023 ns and routed to +0.262 ns at sign-off.
 
@@ -94,7 +94,9 @@ SIGNOFF PASS:
     figures: power_mw=19.6 cell_area_um2=6637.6 wire_length_um=2.1643e+05
 
 The idle run of that layout passed its goals (1.211 mW, 6.18% of the workload's 19.60 mW). Its views and the own
-checks were not run again, and no clean-checkout release run of the fixed commit has been made.
+checks were not run in the project's checkout. The clean-checkout release run of c219c6c rebuilt the same databases,
+byte for byte, and ran the views, the whole sign-off and the own checks on them (*Release 1.1 from a clean
+checkout*).
 
 Clock tree at CTS
 -----------------
@@ -143,7 +145,7 @@ registers below it (``scripts/root_gates.tcl`` on the clock-tree databases, dist
     u_cg_regs    53.0   40.8   165   2.8   u_cg_regs    314.4   249.5   165 165.7
     u_cg_report 114.4   54.0   229   5.5   u_cg_report  873.1   139.9   229 151.4
 
-The enables of the new gates arrive in time with room to spare. On the final layouts of the release run at the slow
-corner (each view's slow SPEF), the setup slack at the enable pin is 498 ps for ``u_cg_report`` and 260 ps for
+The enables of the new gates arrive in time with room to spare. On the final layouts of the release run of c219c6c
+at the slow corner (each view's slow SPEF), the setup slack at the enable pin is 498 ps for ``u_cg_report`` and 264 ps for
 ``u_cg_regs`` on ASAP7, with the clock at the gates 152 and 149 ps after the port against a mean leaf arrival of
 274 ps, and 2.20 and 1.08 ns on IHP, with the clock at the gates 0.96 and 0.89 ns after the port against 1.88 ns.

@@ -2,7 +2,7 @@ Idle power measured by the sign-off command
 ===========================================
 
 Until this run the idle figure rested only on ``check_power_ratio``, which takes toggle counts from Verilator and
-gives every pin a duty of one half. We added the testbench run ``idle`` (both banks loaded by two activations,
+gives every pin a duty of one half. The testbench gained the run ``idle`` (both banks loaded by two activations,
 then ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low and 5,000 ``clk`` cycles with no symbol, strobe, chain word or bus
 transfer, every output and register checked to hold still) and gave it to the command's power group in
 ``signoff/glendive_KIT_idle.toml``, with the window between the run's ``idle_from_ns`` and ``idle_to_ns``
@@ -54,9 +54,9 @@ ratio ever has to fall.
 Why the two methods differ
 --------------------------
 
-The methods differ by more than one point of the ratio on both levels, so we looked for the cause. We set the duty
-of every pin in the command's activity file to 0.5, kept its toggle rates and ran its power script again on the same
-database and parasitics:
+The methods differ by more than one point of the ratio on both levels, so the cause was looked for. With the duty
+of every pin in the command's activity file set to 0.5 and its toggle rates kept, its power script ran again on the
+same database and parasitics:
 
 .. list-table:: Command's power script with duties of 0.5, mW
    :header-rows: 1

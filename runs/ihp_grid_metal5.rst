@@ -3,7 +3,7 @@ IHP grid and its Metal5 straps
 
 The IHP grid is meant to have Metal1 rails, straps on Metal5 and TopMetal1, and its block pins on
 TopMetal1. Metal5 is horizontal on this kit, parallel to the Metal1 rails, so it can only join the grid
-through TopMetal1. We wrote it that way: Metal1 rails connected to TopMetal1 through via stacks, and
+through TopMetal1. The grid is written that way: Metal1 rails connected to TopMetal1 through via stacks, and
 Metal5 straps (2 um on a 37.8 um pitch, each on a rail of its own net) connected to TopMetal1.
 
 What the tool reported

@@ -1,8 +1,8 @@
 Sign-off timing and layout checks on the routed IHP level
 =========================================================
 
-The IHP level was the first to finish detailed routing (``build/ihp/route.odb``, 0 router markers). We ran the
-sign-off command's timing and layout groups on it before any fill, final stage or GDS exists::
+The IHP level was the first to finish detailed routing (``build/ihp/route.odb``, 0 router markers). The
+sign-off command's timing and layout groups ran on it before any fill, final stage or GDS exists::
 
    signoff run signoff/glendive_ihp.toml -D layout=build/ihp/route.odb \
      --only timing,placement,grid,routing,antenna --out build/runs/ihp_route_so

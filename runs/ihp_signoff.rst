@@ -15,8 +15,8 @@ Global routing
 --------------
 
 Global routing on Metal2 to Metal4 (0.65, 0.15 and 0.15 derating) had no overflow and 2,210,222 um of wire. Its
-parasitics read setup at -0.577 ns, on the same postcursor path. We first let the repair on global-route parasitics
-work on setup as on ASAP7, but after 1,600 passes it was still at -0.240 ns on 290 endpoints and we stopped it::
+parasitics read setup at -0.577 ns, on the same postcursor path. The repair on global-route parasitics first
+worked on setup as on ASAP7, but after 1,600 passes it was still at -0.240 ns on 290 endpoints and was stopped::
 
     1580* |       0 |      69 |       63 |      0 |    37 |    +0.1% |   -0.240 |      -13.7 |      -12.3 |    290 |
 

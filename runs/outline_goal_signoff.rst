@@ -2,8 +2,8 @@ Whole sign-off runs under the outline bound
 ===========================================
 
 The limits of both levels gained an upper bound on ``die_area_um2`` once the RTL was frozen (11,600 um2 on ASAP7,
-1,035,000 um2 on IHP, derived in the specification's floorplan section). We ran the whole ``signoff run`` of each
-level from the project's checkout at bc7e6d0, on the layouts that ``make signoff`` had rebuilt from a clean
+1,035,000 um2 on IHP, derived in the specification's floorplan section). The whole ``signoff run`` of each
+level ran from the project's checkout at bc7e6d0, on the layouts that ``make signoff`` had rebuilt from a clean
 checkout of 9931198, so that the lock, goals and record groups were all compared. The bench had just gained its
 ``idle`` run.
 
@@ -16,7 +16,7 @@ hold yet::
     FAIL  record       16 of 17 items passed, 0 s
             fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_idle_from_ns, bench_idle_to_ns
 
-We wrote them with ``signoff run signoff/glendive_KIT.toml --only bench --record`` on both levels, and no other
+They were written with ``signoff run signoff/glendive_KIT.toml --only bench --record`` on both levels, and no other
 figure of the record changed. The ASAP7 run was then repeated.
 
 Result

@@ -1,23 +1,80 @@
 Release 1.1 from a clean checkout
 =================================
 
-Release 1.1 is commit cef0633. It carries the root gates for idle power (*Root gates for idle power (release
-1.1)*), the flow changes that the new layouts needed, and the idle goals. It was cloned into a fresh folder beside
-the project's checkout, with ``build/`` a link to an empty folder, and built with::
+Release 1.1 is commit c219c6c. It carries the root gates for idle power (*Root gates for idle power (release
+1.1)*), the flow changes that the new layouts needed, the idle goals and the ASAP7 ECO's slew margin of 20%. It was
+cloned into a fresh folder beside the project's checkout, with ``build/`` a link to an empty folder, and built
+with::
 
     nice make -j2 signoff RELEASE=1
 
 That rebuilt both levels from the RTL to GDS, views and hand-off packages, ran the whole ``signoff run --release``
 of each level, the idle run with its goals (``--only bench,placement,slack,power,goals`` on the configuration that
 ``scripts/idle_ratio_config`` writes) and the own checks. The stages ran on 4 threads, the two levels side by side
-on a 15-core machine. An earlier start of the same run, at 98b8c10, was stopped after global route, because the
-ASAP7 ECO of that commit was already known to leave two hold misses (see the development record).
+on a 15-core machine. The run started at 19:16 and ``make`` exited with status 0 at 21:32 (2 h 16 min).
 
 Verdict
 -------
 
-``make`` exited with status 2 at 18:33 (2 h 32 min), because ASAP7's whole run failed. IHP is signed off, and ASAP7
-missed one item. Every own check of both levels passed.
+Both levels are signed off, with the release bars, the lock and the record compared, and every own check of both
+levels passed. Both idle runs passed their goals.
+
+::
+
+    SIGNOFF PASS glendive_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS glendive_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PARTIAL glendive_ihp_idle_ratio (not signed off): 5 passed; not run: ...
+    SIGNOFF PARTIAL glendive_asap7_idle_ratio (not signed off): 5 passed; not run: ...
+
+The idle runs are ``--only`` runs, so their verdict is PARTIAL by design; their ``goals`` group passed (idle power
+and the ratio against the whole run's workload). ASAP7's worst slew at the slow corner is 0.278 ns
+(``output2088/A``, limit 0.32 ns), on the ``scan_out`` net that the first release run missed. Every stage's database
+of both levels was compared with earlier runs: IHP's are byte for byte those of the release run of cef0633 below, and
+ASAP7's are that run's up to detailed route and, from the ECO on, those of the development rebuild of 458b55d
+(*Root gates for idle power (release 1.1)*). The hand-off packages name c219c6c in ``MANIFEST.txt``.
+
+Stage times
+-----------
+
+Times are the ends of each stage's log (hours:minutes, from 19:16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ASAP7
+     - IHP
+   * - synthesis to global placement
+     - 0:07
+     - 0:01
+   * - placement, clock tree, global route
+     - 0:09
+     - 0:04
+   * - detailed route with antenna rounds
+     - 0:41
+     - 0:38
+   * - extraction, ECO, final, GDS
+     - 1:25
+     - 0:43
+   * - views, every corner and mode
+     - 1:39
+     - 0:50
+   * - whole ``signoff run --release`` and the idle run
+     - 1:48
+     - 0:58
+   * - own checks
+     - 2:16
+     - 1:14
+
+The ASAP7 ECO takes 44 minutes, because its detailed route stops once on DRT-1231 (``u_lms/old_i3[15]``'s scan
+enable, a net the ECO did not touch), and the second attempt, after that net is routed again, runs its full count of
+iterations and ends at 204 violations against the clock nets' non-default spacing, which the sign-off router check
+and the DRC deck pass.
+
+First release run, of cef0633
+-----------------------------
+
+The first release run of 1.1, of commit cef0633 in the same way (16:01 to 18:33 the same day), exited with status 2:
 
 ::
 
@@ -27,50 +84,11 @@ missed one item. Every own check of both levels passed.
     FAIL  electrical   11 of 13 items passed
             fail slew/func/SS: 3 pins over; worst output2087/A 0.3509 ns (at most 0.32), u_lms/_08101_/A 0.3452 ns
 
-IHP's ``report.json`` holds ``"release": true``, with the lock and the record compared, and every own check of IHP
-passed. The idle runs of both levels passed their goals. On ASAP7 the three pins over the slew limit are the ends of
-one net, from ``u_lms/old_i1[14]`` (the last flop of a scan chain, ``SDFHx1``) across 84 um to the ``scan_out``
-buffer at the west edge. The flow read the same net's slew at 277 ps on route parasitics with the same
-capacitance (20.3 fF), where sign-off read 351 ps, so the ECO's slew repair at a margin of 10% left it alone. In
-release 1.0 the worst pin was a net of the same kind, at 0.307 ns. Every other ASAP7 group passed, the hold misses
-of the first layout included. So release 1.1 is not complete: the IHP product has its release, and the ASAP7 product
-stays at release 1.0. The development record gives the fix that followed (a slew margin of 20%) and its result.
-
-Stage times
------------
-
-Times are the ends of each stage's log (hours:minutes, from 16:01).
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - ASAP7
-     - IHP
-   * - synthesis to global placement
-     - 0:10
-     - 0:02
-   * - placement, clock tree, global route
-     - 0:14
-     - 0:05
-   * - detailed route with antenna rounds
-     - 0:55
-     - 0:51
-   * - extraction, ECO, final, GDS
-     - 1:41
-     - 0:57
-   * - views, every corner and mode
-     - 1:55
-     - 1:05
-   * - whole ``signoff run --release`` and the idle run
-     - 2:06
-     - 1:13
-   * - own checks
-     - 2:32
-     - 1:26
-
-The ASAP7 ECO takes 46 minutes, because its detailed route stops once on DRT-1231 and the second attempt runs its
-full count of iterations at 179 violations against the clock nets' non-default spacing.
+The three pins over the slew limit were the ends of one net, from ``u_lms/old_i1[14]`` (the last flop of a scan
+chain, ``SDFHx1``) across 84 um to the ``scan_out`` buffer at the west edge. The flow read the same net's slew at
+277 ps on route parasitics with the same capacitance (20.3 fF), where sign-off read 351 ps, so the ECO's slew repair
+at a margin of 10% left it alone. Commit 458b55d raised the margin to 20%. Every other group and own check of both
+levels passed in that run, and its IHP figures are those below.
 
 Figures
 -------
@@ -80,22 +98,22 @@ Figures
 
    * - figure
      - ASAP7, 1.0
-     - ASAP7, 1.1 candidate
+     - ASAP7, 1.1
      - IHP, 1.0
      - IHP, 1.1
    * - setup, func, slow
      - +11.8 ps
-     - +24.7 ps
+     - +30.2 ps
      - +0.188 ns
      - +0.262 ns
    * - hold, worst mode and corner
      - +0.4 ps
-     - +5.9 ps
+     - +5.7 ps
      - +0.041 ns
      - +0.055 ns
    * - slew, worst pin at the slow corner (limit 0.32 ns on ASAP7)
      - 0.307 ns
-     - 0.351 ns (miss)
+     - 0.278 ns
      - passing
      - passing
    * - workload power, typical
@@ -115,14 +133,19 @@ Figures
      - 7.85%
    * - idle ratio, ``check_power_ratio``
      - 9.78%
-     - 5.22%
+     - 5.23%
      - 13.39%
      - 7.22%
    * - clk insertion, skew, port registers at slow (``check_clock``)
      - 286.9, 27.8, 8.7 ps
-     - 290.5, 28.6, 17.0 ps
+     - 291.2, 28.3, 17.4 ps
      - 2.003, 0.528, 0.153 ns
      - 2.012, 0.512, 0.087 ns
+   * - static IR drop, worst rail
+     - 0.40%
+     - 0.41%
+     - 0.095%
+     - 0.088%
    * - SLVT share
      - 23.5%
      - 23.7%
@@ -130,7 +153,7 @@ Figures
      - one flavour
    * - cell area of the final layout
      - 6,640 um2
-     - 6,637 um2
+     - 6,638 um2
      - 636,161 um2
      - 637,148 um2
    * - Liberty views at the SDC's point, worst
@@ -145,7 +168,7 @@ Figures
      - 1.2 ps, 2.3 ps
    * - flat pair hold at fast (func, shift)
      - 59.0 ps, 63.6 ps
-     - 72.8 ps, 53.9 ps
+     - 72.6 ps, 53.3 ps
      - 0.224 ns, 0.349 ns
      - 0.224 ns, 0.351 ns
    * - mutants caught (all, control)
@@ -159,16 +182,13 @@ Figures
      - 99.9%, 98.0%
      - 99.9%, 98.0%
 
-IHP's layouts are byte for byte those of the development run in the project's checkout (every stage's database was
-compared), so the development figures in *Root gates for idle power (release 1.1)* are this run's.
-
 Power by unit
 -------------
 
 The tables share out each clock buffer and gate among the units of the registers below it
 (``scripts/power_by_unit`` on the command's ``power/instances.tsv`` and the final netlist of each run). Release
-1.0's figures are from its release run, release 1.1's from this one. The idle rows are the idle run's window, the
-workload rows the whole workload run.
+1.0's figures are from its release run, release 1.1's from this one (IHP's are equal to the run of cef0633's). The
+idle rows are the idle run's window, the workload rows the whole workload run.
 
 .. list-table:: IHP, idle, mW
    :header-rows: 1
@@ -308,7 +328,7 @@ workload rows the whole workload run.
      - 0.060
    * - every other unit
      - 0.330
-     - 0.314
+     - 0.315
      - 0.068
      - 0.068
    * - total
@@ -352,9 +372,9 @@ workload rows the whole workload run.
      - 0.065
    * - postcursor estimator
      - 1.319
-     - 1.404
+     - 1.405
      - 1.474
-     - 1.458
+     - 1.456
    * - FFE, branch 0
      - 0.639
      - 0.630
@@ -369,12 +389,12 @@ workload rows the whole workload run.
      - 1.952
      - 1.946
      - 1.960
-     - 1.976
+     - 1.973
    * - total
      - 5.536
      - 5.055
      - 6.161
-     - 5.669
+     - 5.664
 
 Frame control's idle share falls by four fifths on IHP (4.65 to 1.43 mW) and ASAP7 (0.82 to 0.22 mW). What stays
 is its 60 ungated registers (chain pass-through and activation timing) and their share of the trunk. The register
@@ -382,6 +402,36 @@ file's clock stops entirely, and the bridge keeps only its handshake and synchro
 stage, output and reset registers) carry a larger share of the clock tree than before, because the trunk above
 them is now shared among fewer open registers, not because they draw more. In the workload the report gate and the
 register gate are open only around activations and host accesses, which saves 4.5 mW on IHP and 1.0 mW on ASAP7.
+
+Idle power by case
+------------------
+
+``make power-cases`` (commit 7045cda, after this run) measured two more idle cases with ``check_power_ratio`` on
+this run's final databases and typical SPEFs, beside the own check's idle case from the run itself. Each is a
+4,000-cycle window of the final netlist in Verilator, with the workload run's figure (ASAP7 20.36 mW, IHP 67.92 mW)
+as the reference:
+
+.. list-table:: Idle power, ``check_power_ratio``, typical corner
+   :header-rows: 1
+
+   * - case
+     - ASAP7
+     - IHP
+   * - both clocks running, ``ACT_EN`` low (the own check of this run)
+     - 1.064 mW, 5.23%
+     - 4.901 mW, 7.22%
+   * - ``hclk`` held low from the end of configuration
+     - 0.965 mW, 4.74%
+     - 4.503 mW, 6.63%
+   * - ``ACT_EN`` high, a frame strobe every 64 cycles (62 strobes, 62 reports left)
+     - 1.276 mW, 6.27%
+     - 5.718 mW, 8.42%
+
+Stopping ``hclk`` saves the power of its tree and of the registers on it (0.10 mW on ASAP7, 0.40 mW on IHP). With a strobe every 64
+cycles, the closest spacing the specification allows, the report gate and the bank leaf gates open for each
+activation, and idle power rises by a fifth on ASAP7 and a sixth on IHP, still well inside the bound. The check
+stops with a failure when strobes were asked for and no report left the chain: with a window of 3 cycles it
+reported ``the idle run with strobes sent no report`` and exited 1.
 
 Timing paths before and after
 -----------------------------
@@ -392,13 +442,13 @@ ASAP7 (sign-off, slow corner for setup, fast for hold):
 
     release 1.0  setup/func/SS  +0.011755 ns  u_regs/offset[4]$_DFF_P_/QN to u_bank1/g_group[1].shadow[1][76]/D
                  hold/shift/FF  +0.00041 ns   u_regs/lms_step[3]/QN to u_regs/lms_step[2]/SI
-    1.1          setup/func/SS  +0.024707 ns  u_regs/shadow_index[3]$_DFF_P_/QN to u_bank1/g_group[1].u_cg_shadow/u_icg/ENA
-                 hold/shift/FF  +0.005891 ns  u_pc/part_sum[73]$_DFF_P_/QN to u_pc/part_sum[91]$_DFF_P_/SI
+    1.1          setup/func/SS  +0.030245 ns  u_regs/shadow_index[3]$_DFF_P_/QN to u_bank1/g_group[1].u_cg_shadow/u_icg/ENA
+                 hold/shift/FF  +0.005654 ns  u_ffe1/x_q[0][3]$_DFF_P_/QN to u_ffe1/x_i[0][8]$_DFF_P_/SI
 
 The worst setup path is still the register file's coefficient select into bank 1's shadow group 1, now ending at
 that group's leaf gate rather than at a shadow register. The register file now runs on the gated clock
-``clk_regfile``, whose gate stands beside it. The shift-mode hold at FF moved from the register file's scan path
-to the postcursor's, 5.5 ps better, after the ECO's hold repair at a 6 ps margin.
+``clk_regfile``, whose gate stands beside it. The worst hold at FF, the same path in both modes, is now a scan
+path inside FFE branch 1, 5.2 ps better than release 1.0's, after the ECO's hold repair at a 6 ps margin.
 
 IHP:
 
@@ -412,6 +462,6 @@ IHP:
 Not checked
 -----------
 
-ASAP7's slew miss is not closed by this run. No chip-level use of the package was tried, and ``make check-stack``
-still leaves out the instances' own wire on the joining nets, as in release 1.0. The idle case has ``ACT_EN`` low and
-both clocks running, and glitch power is left out of both idle measures.
+No chip-level use of the package was tried, and ``make check-stack`` still leaves out the instances' own wire on the
+joining nets, as in release 1.0. The sign-off command measured only the idle case with ``ACT_EN`` low and both
+clocks running; the other two cases are the own check's. Glitch power is left out of every idle measure.

@@ -16,50 +16,46 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ## Release 1.1
 
-Release 1.1 is commit cef0633, signed off for the IHP product. It adds two root clock gates, one for frame control's report register and one for
-the compute side of the register interface, which cut the idle power of both products (specification, *Clock
-gating*, and `runs/idle_gating.rst`). The function at every port and register is that of release 1.0, and the
-testbench is the same. `make signoff RELEASE=1` in a fresh clone of cef0633, with an empty `build/`, rebuilt both
-levels from the RTL to GDS, views and the hand-off packages, ran the whole `signoff run --release` of each level,
-the idle run with its goals and the own checks (`runs/release_1_1.rst`). IHP ended in SIGNOFF PASS with the
-release bars, the lock and the record compared (29 groups), and every IHP own check passed. ASAP7 missed one item:
-three pins of one net, from the last flop of a scan chain to its `scan_out` buffer, are over the slow corner's slew
-limit (0.351 ns of 0.32 ns). Every other ASAP7 group and own check passed. Release 1.1 is therefore complete for
-the IHP product only, and the ASAP7 product stays at release 1.0 until a clean-checkout run of a fixed commit
-passes. Commit 458b55d raises the ASAP7 ECO's slew margin from 10% to 20%, which buffers that net. The ASAP7
-layout rebuilt from cef0633's route with that margin, in the project's checkout, ended its whole `signoff run` in
-SIGNOFF PASS (worst slew 0.278 ns, setup +30.2 ps, hold +5.7 ps) and its idle run passed its goals, but its views
-and own checks were not run again, and no clean-checkout release run of the fixed commit has been made.
+Release 1.1 is commit c219c6c, signed off for both products. It adds two root clock gates, one for frame control's
+report register and one for the compute side of the register interface, which cut the idle power of both products
+(specification, *Clock gating*, and `runs/idle_gating.rst`). The function at every port and register is that of
+release 1.0, and the testbench is the same. `make signoff RELEASE=1` in a fresh clone of c219c6c, with an empty
+`build/`, rebuilt both levels from the RTL to GDS, views and the hand-off packages, ran the whole
+`signoff run --release` of each level, the idle run with its goals and the own checks in 2 h 16 min, and exited
+with status 0 (`runs/release_1_1.rst`). Both levels ended in SIGNOFF PASS with the release bars, the lock and the
+record compared (ASAP7 28 groups, IHP 29), both idle runs passed their goals, and every own check passed. An earlier
+release run, of cef0633, signed IHP off but missed one ASAP7 slew item (0.351 ns of 0.32 ns on a `scan_out` net);
+commit 458b55d raised the ASAP7 ECO's slew margin from 10% to 20%, which buffers that net. The IHP layout of
+c219c6c is byte for byte that of cef0633.
 
 Release 1.0 is commit e1b77c1 (`runs/release_1_0.rst`). Its RTL, scripts and configuration rebuild it: clone the
 repository, check out e1b77c1 and run `make signoff RELEASE=1` with an empty `build/`.
 
 ## Targets and results
 
-The figures come from the release 1.1 run at cef0633, where the ASAP7 column is that of a layout that is not signed
-off (slew row). Release 1.0's ASAP7 figures are in `runs/release_1_0.rst`. Slack is at the slow corner with 5% derates
-and 3% setup uncertainty, and parasitics are extracted from the final layout.
+The figures come from the release 1.1 run at c219c6c. Release 1.0's figures are in `runs/release_1_0.rst`. Slack is
+at the slow corner with 5% derates and 3% setup uncertainty, and parasitics are extracted from the final layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
 |---|---|---|---|---|
 | throughput (`FIGURE symbol_cycles`) | 4 cycles, 250 Mbaud | 4, 250 Mbaud | 4 cycles, 41.5 Mbaud | 4, 41.5 Mbaud |
-| setup slack, func, slow corner | 0 | +24.7 ps | 0 | +0.262 ns |
-| hold slack, worst mode and corner | 0 | +5.9 ps (FF) | 0 | +55.5 ps (fast) |
-| clk insertion delay, slow corner (`check_clock`) | 350 ps | 290.5 ps | 2.7 ns | 2.012 ns |
-| clk skew, slow corner (`check_clock`) | 80 ps | 28.6 ps | 0.6 ns | 0.512 ns |
-| port registers from the mean arrival (`check_clock`) | 40 ps | 17.0 ps | 250 ps | 87 ps |
+| setup slack, func, slow corner | 0 | +30.2 ps | 0 | +0.262 ns |
+| hold slack, worst mode and corner | 0 | +5.7 ps (FF) | 0 | +55.5 ps (fast) |
+| clk insertion delay, slow corner (`check_clock`) | 350 ps | 291.2 ps | 2.7 ns | 2.012 ns |
+| clk skew, slow corner (`check_clock`) | 80 ps | 28.3 ps | 0.6 ns | 0.512 ns |
+| port registers from the mean arrival (`check_clock`) | 40 ps | 17.4 ps | 250 ps | 87 ps |
 | SLVT share of cells (`check_vt`) | 25% | 23.7% | | one flavour |
 | idle power over workload power, sign-off command (`idle` run) | 15% | 6.18% (1.211 of 19.60 mW) | 15% | 7.85% (5.19 of 66.17 mW) |
-| idle power over workload power (`check_power_ratio`, duty 1/2) | 15% | 5.22% | 15% | 7.22% |
+| idle power over workload power (`check_power_ratio`, duty 1/2) | 15% | 5.23% | 15% | 7.22% |
 | static IR drop per rail (sign-off) | 3% | 0.41% | 3% | 0.088% |
-| slew, worst pin at the slow corner (sign-off) | 0.32 ns | 0.351 ns, missed | Liberty limits | passing |
+| slew, worst pin at the slow corner (sign-off) | 0.32 ns | 0.278 ns | Liberty limits | passing |
 | routing, antennas, DRC, LVS (sign-off) | clean | clean | clean | clean |
 | Liberty views at the SDC's point, every corner and mode (`check_liberty`) | 5 ps | 0.5 ps | 50 ps | 0.6 ps |
 | Liberty views in an abutted pair and behind a weak driver (`check-liberty-use`) | 5 ps | 0.7 ps, 1.6 ps | 50 ps | 1.2 ps, 2.3 ps |
 | die, 2:1 (bound of the locked limits) | 11,600 um2 | 150.12 x 75.06 um, 11,268 um2 | 1,035,000 um2 | 1428.84 x 714.42 um, 1,020,792 um2 |
 | utilization after global placement (`check_floorplan`) | 58% | 59.5% | 58% | 58.7% |
 | cells at synthesis (planned) | 46,000 | 50,533 | 29,000 | 37,298 |
-| cell area of the final layout | | 6,637 um2 | | 637,148 um2 |
+| cell area of the final layout | | 6,638 um2 | | 637,148 um2 |
 | line and branch coverage | 90% | 99.9%, 98.0% | 90% | 99.9%, 98.0% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 19 |
 
@@ -79,12 +75,16 @@ sets a transition limit on clock paths, so the own clock-slew measure does not a
 
 Closed:
 
-* Release 1.1 signs off the IHP product from a clean checkout in one `make` (`runs/release_1_1.rst`), and release
-  1.0 (e1b77c1) remains the signed-off release of the ASAP7 product (`runs/release_1_0.rst`).
+* Release 1.1 (c219c6c) signs off both products from a clean checkout in one `make` (`runs/release_1_1.rst`).
+  Release 1.0 (e1b77c1) is recorded in `runs/release_1_0.rst`.
 * Idle power is cut by gating the registers that hold still in idle: IHP's idle power fell from 10.51 to 5.19 mW and
   its ratio from 14.88% to 7.85%, and ASAP7's from 2.280 to 1.211 mW (`runs/idle_gating.rst`, with the
   before-and-after figures by unit). The change was reviewed before the RTL (fourth table of
   `doc/design_review.rst`), and four planted faults in the new enables each fail a bench run.
+* Idle power in two more cases, measured by the project's own check on the release 1.1 layouts (`make power-cases`
+  at 7045cda; integration notes, *Power*): with `hclk` held low, 0.965 mW on ASAP7 and 4.503 mW on IHP; with
+  `ACT_EN` high and a frame strobe every 64 cycles, 1.276 mW and 5.718 mW, against 1.064 mW and 4.901 mW for the
+  sign-off idle case.
 * The Liberty views agree with the layout at the SDC's point and where a chip uses them: in place of either instance
   of an abutted pair and at the west and east ports behind the kit's smallest buffer with four times the load, every
   corner and mode (`make check-liberty`, `make check-liberty-use`).
@@ -108,10 +108,9 @@ Open:
   the bridge's start condition stuck at 1 (redundant, since the copy it enables is loaded again before use), and on
   IHP a loop bound of a delay-line reset (visible only after a reset shorter than its minimum). No better test was
   found for them, and the bench is locked for release 1.1.
-* The ASAP7 product has no release 1.1 yet: the fix for its slew miss is signed off only in the project's checkout.
 * On ASAP7 the ECO's incremental route stops once on a pin it finds no access to (DRT-1231,
   `u_lms/old_i3[15]`'s scan enable), on a net the ECO did not touch. The stage routes that net again and goes on,
-  but the route then ends with 179 spacing violations between clock nets with a non-default rule and the rails,
+  but the route then ends with 204 spacing violations between clock nets with a non-default rule and the rails,
   which the sign-off router check (held to the LEF's spacing) and the DRC deck pass.
 * The flow stacks the root gates beside the clock pin before the tree is built, but in the built tree each stands
   near its registers. The idle figures are measured on that tree.
@@ -120,8 +119,9 @@ Open:
 * The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout.
 * The IHP LEF's antenna figures leave out the macro's own wire between a pin and its cells, and no chip-level
   antenna check has been run on them. No chip-level use of the package was tried.
-* Glitch power is left out of both idle measures, `hclk` stopped was not measured, and the idle case has `ACT_EN`
-  low (with it high, the report gate opens from each strobe until its report has left).
+* Glitch power is left out of every idle measure. The cases with `hclk` stopped and with `ACT_EN` high were measured
+  by the project's own check only, not by the sign-off command, and an instance below the head of a column, which
+  forwards the reports of the instances above it, was not measured.
 
 ## Tools
 
@@ -138,6 +138,7 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 | `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF (with antenna figures on IHP), netlist, constraints of each mode, SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make handoff` | the hand-off package of each product in `build/handoff/glendive_KIT/`, with `MANIFEST.txt` naming the commit |
 | `make signoff` | every level to its hand-off package, then the whole `signoff run`, the idle power and the project's own checks (`make own-checks`); `RELEASE=1` applies the release bars |
+| `make power-cases` | the own idle-power check in two more cases on the final layout, `hclk` held low and `ACT_EN` high with a strobe every 64 cycles (not part of `make signoff`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the review table is
