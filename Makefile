@@ -261,16 +261,21 @@ check-power:
 	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF)))
 check-reset:
 	scripts/reset_4state $(KIT)
-# Idle power in two cases beside the sign-off's idle run, against the same workload and bound: hclk stopped, and
-# ACT_EN high with a frame strobe every 64 cycles (the closest spacing that the specification allows). Not part of
-# own-checks; the figures go to the run records and the integration notes.
+# Idle power in three cases beside the sign-off's idle run, against the same workload and bound: hclk stopped;
+# ACT_EN high with a frame strobe every 64 cycles (the closest spacing that the specification allows); and the last
+# instance of a full column (eight on ASAP7, two on IHP), whose chain inputs carry the reports of those above it,
+# with strobes as close as those reports allow. Not part of own-checks; the figures go to the run records and the
+# integration notes.
+POWER_CASES_asap7 := hclk_stop=1 act_frame_cycles=64 act_frame_cycles=128,upstream_reports=7
+POWER_CASES_ihp := hclk_stop=1 act_frame_cycles=64 act_frame_cycles=64,upstream_reports=1
 .PHONY: power-cases
 power-cases:
 	status=0; \
-	for case in hclk_stop=1 act_frame_cycles=64; do \
-	  echo "power case +$$case"; \
-	  scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF))) --idle-args "+$$case" \
-	    --work build/checks/$(KIT)/power_$${case%%=*} || status=1; \
+	for case in $(POWER_CASES_$(KIT)); do \
+	  args="+$$(echo $$case | sed 's/,/ +/g')"; \
+	  echo "power case $$args"; \
+	  scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF))) --idle-args "$$args" \
+	    --work build/checks/$(KIT)/power_$$(echo $$case | tr ',=' '__') || status=1; \
 	done; \
 	exit $$status
 # Liberty views against the block's own boundary timing, at every view corner and mode

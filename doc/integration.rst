@@ -360,7 +360,7 @@ gate and clocks only the registers that the specification's *Clock gating* leave
 command measured its power from the bench's idle run at the typical corner: 1.211 mW on ASAP7 and 5.19 mW on IHP,
 6.18% and 7.85% of the workload figures above. The project's own measure (``make check-power`` and ``make
 power-cases``: toggles of the final netlist in Verilator over a 4,000-cycle window, power at the typical corner
-with the typical SPEF and a duty of 0.5 on every pin) gives two more cases against its own workload figure, 20.36
+with the typical SPEF and a duty of 0.5 on every pin) gives three more cases against its own workload figure, 20.36
 mW on ASAP7 and 67.92 mW on IHP:
 
 .. list-table:: Idle power by case, ``check_power_ratio`` on the release 1.1 layouts
@@ -375,14 +375,20 @@ mW on ASAP7 and 67.92 mW on IHP:
    * - ``hclk`` held low
      - 0.965 mW (4.74%)
      - 4.503 mW (6.63%)
-   * - ``ACT_EN`` high, a frame strobe every 64 cycles
-     - 1.276 mW (6.27%)
-     - 5.718 mW (8.42%)
+   * - ``ACT_EN`` high, a frame strobe every 64 cycles, head of a column
+     - 1.279 mW (6.28%)
+     - 5.731 mW (8.44%)
+   * - ``ACT_EN`` high, last instance of a full column (eight on ASAP7, two on IHP), whose chain inputs carry the
+       reports of the instances above it
+     - 1.740 mW (8.55%), a strobe every 128 cycles
+     - 6.447 mW (9.49%), a strobe every 64 cycles
 
 With ``ACT_EN`` high, each strobe makes an activation and a report, so frame control's report gate opens from the
 strobe until the report has left; 64 cycles is the closest spacing of strobes that the specification allows, so
-longer frames draw less. The third case is an instance at the head of a column: an instance lower down also
-forwards the reports of those above it through its free-running chain registers, which no run has measured.
+longer frames draw less. The last instance of a column forwards the other instances' reports through its chain
+registers, which run on the free clock, and its own report waits for free slots, so its report gate stays open
+longer. A column of eight sends 104 words a frame, which do not fit 64 cycles, so the ASAP7 case has a strobe every
+128 cycles. The upstream words carry random data, which toggles more than the postcursor taps of a settled link.
 Glitch power is left out of every figure.
 
 Test

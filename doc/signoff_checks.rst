@@ -124,14 +124,20 @@ with ``FAIL  idle power 17.54 mW is 82.84% of the workload's 21.17 mW, at most 1
 and 13.39% on IHP (9.661 of 72.17 mW), and on those of release 1.1 (c219c6c) at 5.23% (1.064 of 20.36 mW) and
 7.22% (4.901 of 67.92 mW). Each level takes 3 to 15 minutes, most of it in the two Verilator builds.
 
-``make power-cases`` runs the same check twice more with plusargs of the idle stimulus (``--idle-args``):
-``+hclk_stop=1`` holds ``hclk`` low from the end of configuration, and ``+act_frame_cycles=64`` sets ``ACT_EN`` and
-sends a frame strobe every 64 cycles of the window. The stimulus prints the case and, with strobes, how many
-strobes it sent and how many reports left on the chain ports; the script fails when the case line is missing or
-when strobes sent no report. Given ``+act_frame_cycles=64 +idle_cycles=3`` on the IHP layout of release 1.1, one
-strobe and no report fell in the window and it failed with ``FAIL  check_power_ratio: the idle run with strobes
-sent no report``. The figures of the release 1.1 layouts are in the run record *Release 1.1 from a clean checkout*
-and the integration notes.
+``make power-cases`` runs the same check three times more with plusargs of the idle stimulus (``--idle-args``):
+``+hclk_stop=1`` holds ``hclk`` low from the end of configuration; ``+act_frame_cycles=64`` sets ``ACT_EN`` and
+sends a frame strobe every 64 cycles of the window; and ``+upstream_reports=U`` with it makes the instance the last
+of a column of ``U + 1`` (``CHAIN_POS`` set to ``U``), with ``U`` reports of thirteen words on its chain inputs in
+each frame (7 on ASAP7 with a strobe every 128 cycles, 1 on IHP with one every 64). The stimulus stops when two
+strobes are not the asked number of cycles apart, and prints the case and, with strobes, how many strobes it sent,
+how many of its own reports left on the chain ports and how many upstream reports it forwarded. The script fails
+when the case line is missing, when strobes sent no own report, or when upstream reports were asked for and none
+was forwarded. Given ``+act_frame_cycles=64 +idle_cycles=3`` on the IHP layout of release 1.1, one strobe and no
+report fell in the window and it failed with ``FAIL  check_power_ratio: the idle run with strobes sent no report``.
+A copy of the stimulus with the strobe loop one cycle too long (as first written) stopped with ``strobes 65 cycles
+apart, not 64``, and a copy that never raised ``rpt_in_valid``, given ``+upstream_reports=1``, failed with
+``the idle run with upstream reports forwarded none``. The figures of the release 1.1 layouts are in
+the run record *Release 1.1 from a clean checkout* and the integration notes.
 
 Idle power from the sign-off command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

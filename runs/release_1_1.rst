@@ -406,10 +406,10 @@ register gate are open only around activations and host accesses, which saves 4.
 Idle power by case
 ------------------
 
-``make power-cases`` (commit 7045cda, after this run) measured two more idle cases with ``check_power_ratio`` on
-this run's final databases and typical SPEFs, beside the own check's idle case from the run itself. Each is a
-4,000-cycle window of the final netlist in Verilator, with the workload run's figure (ASAP7 20.36 mW, IHP 67.92 mW)
-as the reference:
+``make power-cases``, run from the project's checkout after this run, measured three more idle cases with
+``check_power_ratio`` on this run's final databases and typical SPEFs, beside the own check's idle case from the run
+itself. Each is a 4,000-cycle window of the final netlist in Verilator, with the workload run's figure (ASAP7 20.36
+mW, IHP 67.92 mW) as the reference:
 
 .. list-table:: Idle power, ``check_power_ratio``, typical corner
    :header-rows: 1
@@ -423,15 +423,24 @@ as the reference:
    * - ``hclk`` held low from the end of configuration
      - 0.965 mW, 4.74%
      - 4.503 mW, 6.63%
-   * - ``ACT_EN`` high, a frame strobe every 64 cycles (62 strobes, 62 reports left)
-     - 1.276 mW, 6.27%
-     - 5.718 mW, 8.42%
+   * - ``ACT_EN`` high, a frame strobe every 64 cycles (63 strobes, 63 own reports left)
+     - 1.279 mW, 6.28%
+     - 5.731 mW, 8.44%
+   * - ``ACT_EN`` high, last of a full column: ASAP7 a strobe every 128 cycles and 7 upstream reports a frame (32
+       strobes, 32 own reports, 220 forwarded); IHP a strobe every 64 cycles and 1 upstream report (63, 63, 63)
+     - 1.740 mW, 8.55%
+     - 6.447 mW, 9.49%
 
-Stopping ``hclk`` saves the power of its tree and of the registers on it (0.10 mW on ASAP7, 0.40 mW on IHP). With a strobe every 64
-cycles, the closest spacing the specification allows, the report gate and the bank leaf gates open for each
-activation, and idle power rises by a fifth on ASAP7 and a sixth on IHP, still well inside the bound. The check
-stops with a failure when strobes were asked for and no report left the chain: with a window of 3 cycles it
-reported ``the idle run with strobes sent no report`` and exited 1.
+Stopping ``hclk`` saves the power of its tree and of the registers on it (0.10 mW on ASAP7, 0.40 mW on IHP). With a
+strobe every 64 cycles, the closest spacing the specification allows, the report gate and the bank leaf gates open
+for each activation, and idle power rises by a fifth on ASAP7 and a sixth on IHP. The last instance of a column
+adds the forwarding of the upstream words (random data, 91 words of 128 cycles on ASAP7 and 13 of 64 on IHP) on its
+free-running chain registers, and its own report leaves after them. Every case stays well inside the bound of 15%.
+
+The check stops with a failure when strobes were asked for and no report left the chain: with a window of 3 cycles
+it reported ``the idle run with strobes sent no report`` and exited 1. The stimulus checks its own strobe spacing:
+the first version spaced strobes 65 cycles apart for a request of 64, and a copy with that fault stopped with
+``strobes 65 cycles apart, not 64``; the figures above are from the corrected stimulus.
 
 Timing paths before and after
 -----------------------------
@@ -464,4 +473,4 @@ Not checked
 
 No chip-level use of the package was tried, and ``make check-stack`` still leaves out the instances' own wire on the
 joining nets, as in release 1.0. The sign-off command measured only the idle case with ``ACT_EN`` low and both
-clocks running; the other two cases are the own check's. Glitch power is left out of every idle measure.
+clocks running; the other three cases are the own check's. Glitch power is left out of every idle measure.

@@ -1,6 +1,8 @@
 // Idle stimulus of glendive for the power ratio: reset, configuration, then the clocks alone (Verilator only).
-// Two variants by plusarg: +act_frame_cycles=N sets ACT_EN and sends a frame strobe every N cycles of the window
-// (64 is the closest spacing that the specification allows), and +hclk_stop=1 holds hclk low through the window.
+// Variants by plusarg: +act_frame_cycles=N sets ACT_EN and sends a frame strobe every N cycles of the window
+// (64 is the closest spacing that the specification allows), +upstream_reports=U with it makes the instance the
+// last of a column of U + 1, whose chain inputs carry U reports of the instances above it in each frame, and
+// +hclk_stop=1 holds hclk low through the window.
 `timescale 1ns/1ps
 
 module power_idle;
@@ -9,6 +11,7 @@ module power_idle;
   int idle_cycles = 4000;
   int act_frame_cycles = 0;
   int hclk_stop = 0;
+  int upstream_reports = 0;
   bit hclk_run = 1'b1;
 
   logic clk = 1'b0;
@@ -54,7 +57,11 @@ module power_idle;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("act_frame_cycles=%d", act_frame_cycles));
     void'($value$plusargs("hclk_stop=%d", hclk_stop));
+    void'($value$plusargs("upstream_reports=%d", upstream_reports));
     if (act_frame_cycles != 0 && act_frame_cycles < 64) $fatal(1, "act_frame_cycles %0d below 64", act_frame_cycles);
+    if (upstream_reports < 0 || upstream_reports > 15 ||
+        (upstream_reports != 0 && act_frame_cycles < 13 * (upstream_reports + 1) + 16))
+      $fatal(1, "upstream_reports %0d does not fit a frame of %0d cycles", upstream_reports, act_frame_cycles);
     fork
       forever #(clk_ns / 2.0) clk = ~clk;
       begin
@@ -90,21 +97,54 @@ module power_idle;
   bit recording = 1'b0;
 
   // Frame strobes through the window, one cycle long, driven between clk's rising edges; the reports that leave
-  // on the chain are counted at the ports, so that no bus transfer falls in the window
+  // on the chain are counted at the ports, so that no bus transfer falls in the window. The instance's own reports
+  // carry its chain position, which is upstream_reports, and the upstream reports the positions below it.
   int strobes = 0;
   int reports = 0;
+  int forwarded = 0;
+  int cycle = 0;
+  int last_strobe = 0;
+  always @(posedge clk) cycle++;
   initial begin
     wait (recording);
     if (act_frame_cycles) forever begin
       @(negedge clk);
       frm_in = 1'b1;
+      if (strobes != 0 && cycle - last_strobe != act_frame_cycles)
+        $fatal(1, "strobes %0d cycles apart, not %0d", cycle - last_strobe, act_frame_cycles);
+      last_strobe = cycle;
       strobes++;
       @(negedge clk);
       frm_in = 1'b0;
-      repeat (act_frame_cycles - 1) @(negedge clk);
+      repeat (act_frame_cycles - 2) @(negedge clk);
     end
   end
-  always @(posedge clk) if (recording && rpt_out_valid && rpt_out_first) reports++;
+  // The upstream reports of each frame, thirteen words each and back to back from two cycles after the strobe, as
+  // the instances above, lined up by their activation delays, send them through the column
+  initial begin
+    wait (recording);
+    if (upstream_reports) forever begin
+      repeat (3) @(negedge clk);
+      for (int report = 0; report < upstream_reports; report++) begin
+        for (int word = 0; word < 13; word++) begin
+          rpt_in_valid = 1'b1;
+          rpt_in_first = word == 0;
+          rpt_in_pos = 4'(report);
+          rpt_in_data = 16'($urandom);
+          @(negedge clk);
+        end
+      end
+      rpt_in_valid = 1'b0;
+      rpt_in_first = 1'b0;
+      repeat (act_frame_cycles - 3 - 13 * upstream_reports) @(negedge clk);
+    end
+  end
+  always @(posedge clk) begin
+    if (recording && rpt_out_valid && rpt_out_first) begin
+      if (rpt_out_pos == 4'(upstream_reports)) reports++;
+      else forwarded++;
+    end
+  end
 
   // Reset, configuration, drain, then the idle window. The toggle counts start from zero at the window, and the
   // simulator writes them out at $finish.
@@ -126,17 +166,19 @@ module power_idle;
     transfer(1'b1, 12'h010, control, value, error);
     transfer(1'b0, 12'h010, '0, value, error);
     if (error || value !== control) $fatal(1, "CTRL reads %h after configuration, not %h", value, control);
+    if (upstream_reports) transfer(1'b1, 12'h020, 32'(upstream_reports), value, error);
 
     // The last transfer ends at a falling hclk edge, so hclk stops low after a whole cycle
     if (hclk_stop) hclk_run = 1'b0;
     repeat (200) @(posedge clk);
-    $display("POWER CASE act_frame_cycles %0d hclk_stop %0d", act_frame_cycles, hclk_stop);
+    $display("POWER CASE act_frame_cycles %0d hclk_stop %0d upstream_reports %0d", act_frame_cycles, hclk_stop,
+             upstream_reports);
     $display("POWER WINDOW %0.3f ns", $realtime);
     $c("Verilated::threadContextp()->coveragep()->zero();");
     recording = 1'b1;
     repeat (idle_cycles) @(posedge clk);
     #(clk_ns / 4.0);
-    if (act_frame_cycles) $display("POWER STROBES %0d REPORTS %0d", strobes, reports);
+    if (act_frame_cycles) $display("POWER STROBES %0d REPORTS %0d FORWARDED %0d", strobes, reports, forwarded);
     $display("POWER END %0.3f ns", $realtime);
     $finish;
   end

@@ -81,10 +81,11 @@ Closed:
   its ratio from 14.88% to 7.85%, and ASAP7's from 2.280 to 1.211 mW (`runs/idle_gating.rst`, with the
   before-and-after figures by unit). The change was reviewed before the RTL (fourth table of
   `doc/design_review.rst`), and four planted faults in the new enables each fail a bench run.
-* Idle power in two more cases, measured by the project's own check on the release 1.1 layouts (`make power-cases`
-  at 7045cda; integration notes, *Power*): with `hclk` held low, 0.965 mW on ASAP7 and 4.503 mW on IHP; with
-  `ACT_EN` high and a frame strobe every 64 cycles, 1.276 mW and 5.718 mW, against 1.064 mW and 4.901 mW for the
-  sign-off idle case.
+* Idle power in three more cases, measured by the project's own check on the release 1.1 layouts (`make
+  power-cases`; integration notes, *Power*; `runs/release_1_1.rst`): with `hclk` held low, 0.965 mW on ASAP7 and
+  4.503 mW on IHP; with `ACT_EN` high and a frame strobe every 64 cycles, 1.279 mW and 5.731 mW; as the last
+  instance of a full column, forwarding the reports of the instances above it, 1.740 mW (a strobe every 128 cycles)
+  and 6.447 mW; against 1.064 mW and 4.901 mW for the sign-off idle case.
 * The Liberty views agree with the layout at the SDC's point and where a chip uses them: in place of either instance
   of an abutted pair and at the west and east ports behind the kit's smallest buffer with four times the load, every
   corner and mode (`make check-liberty`, `make check-liberty-use`).
@@ -119,9 +120,9 @@ Open:
 * The views carry no pulse-width arcs, because the timer reports no pulse-width check on either layout.
 * The IHP LEF's antenna figures leave out the macro's own wire between a pin and its cells, and no chip-level
   antenna check has been run on them. No chip-level use of the package was tried.
-* Glitch power is left out of every idle measure. The cases with `hclk` stopped and with `ACT_EN` high were measured
-  by the project's own check only, not by the sign-off command, and an instance below the head of a column, which
-  forwards the reports of the instances above it, was not measured.
+* Glitch power is left out of every idle measure. The cases with `hclk` stopped, with `ACT_EN` high and at the end
+  of a column were measured by the project's own check only, not by the sign-off command, and the column case
+  drives random data on the chain.
 
 ## Tools
 
@@ -138,7 +139,7 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 | `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF (with antenna figures on IHP), netlist, constraints of each mode, SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make handoff` | the hand-off package of each product in `build/handoff/glendive_KIT/`, with `MANIFEST.txt` naming the commit |
 | `make signoff` | every level to its hand-off package, then the whole `signoff run`, the idle power and the project's own checks (`make own-checks`); `RELEASE=1` applies the release bars |
-| `make power-cases` | the own idle-power check in two more cases on the final layout, `hclk` held low and `ACT_EN` high with a strobe every 64 cycles (not part of `make signoff`) |
+| `make power-cases` | the own idle-power check in three more cases on the final layout: `hclk` held low, `ACT_EN` high with a strobe every 64 cycles, and the last instance of a full column (not part of `make signoff`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the review table is
