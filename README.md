@@ -95,8 +95,8 @@ Closed:
   test pins.
 * The bench's twelve runs include the `RX_OVERRUNS` saturation, the `ACT_COUNT` wrap, the `test_mode` reset bypass
   and the idle run, each seen to fail on a planted fault in `tests/cases/bad/rtl/`.
-* `make ci` passed in a fresh clone with an empty HOME on cef0633 (24 minutes beside the release run) and on
-  e8702d7 (8 minutes).
+* `make ci` passed in a fresh clone with an empty HOME on cef0633 (24 minutes beside the release run), on e8702d7
+  (8 minutes) and on 9345b8f (9 minutes).
 
 Open:
 
