@@ -493,6 +493,17 @@ later run with it.
      - 0
      - 637,148 um2
      - ``release_1_1.rst``
+   * - release 1.0 rebuilt from e1b77c1 after 1.1, ``make ci`` and ``make final``
+     - both
+     - GDS, every database equal to release 1.0's
+     - as release 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - ``release_1_1.rst``
+
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
 ``glendive_ihp_placed.png``. The final layouts with their wires are ``glendive_asap7_final.png`` and

@@ -468,6 +468,17 @@ IHP:
     1.1          setup/func/slow  +0.26187 ns  u_regs/shadow_index[0]$_DFF_P_/Q to u_regs/crdata[10]$_SDFFCE_PN0P_/D
                  hold/func/fast   +0.055468 ns u_pc/step_a[0]$_DFFE_PP_/Q to u_pc/rounded_q[0][9]$_DFFE_PP_/SCD
 
+Release 1.0 rebuilt from its commit
+-----------------------------------
+
+To show that release 1.0 still builds from its own commit after 1.1, a fresh clone of e1b77c1 with an empty
+``build/`` ran ``make ci`` (with an empty HOME; passed in 8 minutes, every level's function groups, the flow to
+global placement, the early sign-off and the floorplan check) and then ``nice make -j2 final`` (22:28 to 23:26, 58
+minutes). Every stage's database of both levels, from ``2_floorplan.odb`` to ``final.odb`` (11 a level), is byte
+for byte the one of release 1.0's clean-checkout run, so the layouts are those that release 1.0 signed off. The
+GDS files differ only as their time stamps do (not compared further). The views, the sign-off runs and the own
+checks of 1.0 were not run again.
+
 Not checked
 -----------
 

@@ -29,7 +29,10 @@ commit 458b55d raised the ASAP7 ECO's slew margin from 10% to 20%, which buffers
 c219c6c is byte for byte that of cef0633.
 
 Release 1.0 is commit e1b77c1 (`runs/release_1_0.rst`). Its RTL, scripts and configuration rebuild it: clone the
-repository, check out e1b77c1 and run `make signoff RELEASE=1` with an empty `build/`.
+repository, check out e1b77c1 and run `make signoff RELEASE=1` with an empty `build/`. A fresh clone of e1b77c1,
+on the tools installed when release 1.1 was made, passed `make ci` and rebuilt both levels to GDS with `make final`,
+with every stage's database byte for byte that of release 1.0's run; its views, sign-off and own checks were not
+run again (`runs/release_1_1.rst`, *Release 1.0 rebuilt from its commit*).
 
 ## Targets and results
 
