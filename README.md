@@ -26,7 +26,8 @@ with status 0 (`runs/release_1_1.rst`). Both levels ended in SIGNOFF PASS with t
 record compared (ASAP7 28 groups, IHP 29), both idle runs passed their goals, and every own check passed. An earlier
 release run, of cef0633, signed IHP off but missed one ASAP7 slew item (0.351 ns of 0.32 ns on a `scan_out` net);
 commit 458b55d raised the ASAP7 ECO's slew margin from 10% to 20%, which buffers that net. The IHP layout of
-c219c6c is byte for byte that of cef0633.
+c219c6c is byte for byte that of cef0633. The commits after c219c6c change no RTL, flow, constraint, bench or
+sign-off configuration; they add the idle-power cases (`make power-cases`) and the records.
 
 Release 1.0 is commit e1b77c1 (`runs/release_1_0.rst`). Its RTL, scripts and configuration rebuild it: clone the
 repository, check out e1b77c1 and run `make signoff RELEASE=1` with an empty `build/`. A fresh clone of e1b77c1,
