@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each fault below
 was shown with a failing case, and the plan was fixed. A second reading of the plan raised the cases in the second
 table, and the change that followed (the staged bank) was reviewed again, with the results in the third table. The
-root gates added for idle power after release 1.0 were reviewed in the same way (fourth table). The last column names
-the test or run that covers each fault. Where a run has not been made yet, the column says so.
+root gates added for idle power after release 1.0 were reviewed in the same way (fourth table), and so was the frame
+count of release 1.2 (fifth table). The last column names the test or run that covers each fault. Where a run has not been made yet, the column says so.
 
 First review
 ------------
@@ -325,3 +325,117 @@ named ended with BENCH FAIL on the ASAP7 build.
      - none
      - ``scan_en`` is each gate's test enable.
      - scan shift simulation through all eight chains (``make check-scan``)
+
+Review of the frame count
+-------------------------
+
+The frame count (``FRAME_COUNT``, release 1.2) was reviewed before the ECO patch was applied to a layout, by a
+reviewer who had only the requirements, the specification and the change (the RTL patch and the new text of the
+specification and *Glendive interface*). The reviewer worked each case through the patched RTL in a simulation of
+its own. Row 43 is the one fault that changes the design's implementation, and rows 40, 42, 46, 52 and 53 changed the
+documents. In the table a strobe is sampled at edge ``s``, and ``f`` and ``r`` are the reset edges of the
+specification. The frame count checks named here run at the end of the bench's ``counters`` run and alone as
+``+test=frame_count``, and the bad inputs are the patches in ``tests/cases/bad/eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 39
+     - A read of ``FRAME_COUNT`` whose register file edge is ``s``, ``s + 1``, ``s + 2`` or ``s + 3``.
+     - none
+     - Edges ``s`` and ``s + 1`` return the old count, ``s + 2`` and later the new one.
+     - frame count checks, reads swept across a strobe, passing. Bad input ``frame_count_late`` fails them
+   * - 40
+     - The interface defined the read's sampling edge as the edge at which the compute side takes the read, which can
+       be read as the bridge's copy edge, two edges before the register file loads the data. On that reading the
+       rule gives the wrong count.
+     - low (text)
+     - The sampling edge is now the edge at which the register file loads its read data register, the third
+       compute edge of the access.
+     - frame count checks (the sampling edge is found from ``ACT_COUNT``, which changes at the same edge)
+   * - 41
+     - A strobe at each edge from ``r - 1`` to ``r + 3``, with ``test_mode`` low and high.
+     - none
+     - Counted from ``r + 2``, and from ``r`` with ``test_mode`` high, as specified.
+     - frame count checks, passing. Bad input ``frame_count_late`` fails the strobe at ``r + 1``
+   * - 42
+     - The new text used ``f`` for the strobe's edge and for the first edge after ``rst_n`` falls, a paragraph
+       apart, and the row for the first cycles after ``rst_n`` rises gave only the ``test_mode`` low rule.
+     - low (text)
+     - The strobe's edge is now ``s``, and the row gives both rules.
+     - none needed
+   * - 43
+     - The 16 count registers were to stay out of the scan chains. In shift, ``scan_en`` opens the report gate, so
+       they would load from registers that carry shift data and reach capture in an unknown state, which the
+       specification's scan rule (every flop but the synchronizer stages is scanned) does not allow.
+     - medium
+     - The ECO swaps every new register for its scan twin and stitches it into the chain of the register nearest to
+       it under the same clock gate. The chain map of the hand-off is written again with the new positions.
+     - scan shift simulation through every chain of the ECO layouts (``make ECO=1 check-scan``)
+   * - 44
+     - A strobe while the register gate ``u_cg_regs`` is closed (``ACT_EN`` low, no host access).
+     - none
+     - The count runs on the report gate's clock. The register file reads it at the act edge of a transfer, when
+       its own gate is open.
+     - frame count checks (six strobes 64 cycles apart with the bus idle), passing
+   * - 45
+     - A strobe while the report gate ``u_cg_report`` is closed, and the compute reset.
+     - none
+     - The gate's enable now holds the strobe register, so it opens for edge ``s + 1``, and the reset distribution
+       register opens it through the reset. The other registers behind it keep their own load conditions.
+     - frame count checks, passing. ``equiv`` of the ECO layouts against the patched RTL's netlist
+   * - 46
+     - ``rst_n`` alone while a read of ``FRAME_COUNT`` waits on the bridge, its register file edge at ``f - 2`` or
+       earlier. The read ends OKAY with the count before the reset, about seven cycles after ``f + 1``, while the new
+       row said that reads answer ERROR.
+     - low (text)
+     - The row now says that a read that sampled before ``f + 1`` may still end OKAY, as for any transfer waiting on
+       the bridge when ``rst_n`` falls.
+     - bench runs ``reset_compute`` and ``counters`` (reset among strobes, reads until ``READY``), passing
+   * - 47
+     - ``rst_n`` alone in mid-count with no read waiting, and ``hresetn`` alone.
+     - none
+     - The count is 0 from ``f + 1`` and counts from ``r + 2``. ``hresetn`` leaves it.
+     - frame count checks, passing
+   * - 48
+     - The new registers in the scan chains: chain, clock and order.
+     - none, if kept
+     - They join a compute chain under their own gate's clock, shift hold closes at both corners, and on ASAP7 the
+       chain map counts the inverting scan flops again.
+     - scan shift simulation and shift-mode timing of the ECO layouts
+   * - 49
+     - A strobe held for five cycles, with ``ACT_EN`` low and high.
+     - none
+     - Counts five. Activations behave as before.
+     - frame count checks (holds of 1 to 300 cycles), passing
+   * - 50
+     - The wrap from 65535 to 0.
+     - none
+     - A plain 16-bit add, with no flag.
+     - frame count checks (a hold of 65,535 cycles, then one more strobe), passing. Bad input ``frame_count_saturate``
+       fails them
+   * - 51
+     - The widened report gate enable against its budget (the root gate sees its clock early), and the strobe
+       register's output port path now that it has more loads.
+     - none
+     - The enable starts at the same registers through fewer gates. The port path is left to sign-off.
+     - sign-off setup and port budgets of the ECO layouts
+   * - 52
+     - The specification's idle case has no strobe and says that every gate is closed, while a standby modem sees a
+       strobe every frame, at which the report gate now opens for one edge.
+     - low (text)
+     - The idle case now says there is no strobe, and the specification says what a strobe opens. The sign-off idle
+       run is unchanged.
+     - idle power case with ``ACT_EN`` high and strobes every 64 cycles (``make power-cases``), ECO layouts
+   * - 53
+     - The documents describe ``FRAME_COUNT`` while the RTL of release 1.1 answers ERROR at 0x028.
+     - low (text)
+     - The README and the integration notes say that ``FRAME_COUNT`` comes with release 1.2, whose sources are
+       release 1.1's with the ECO patch applied.
+     - bench on the patched sources (ECO configurations), passing

@@ -205,6 +205,12 @@ Signed fields read sign-extended to 32 bits.
      - compute
      - RO
      - bits 15:0, the tag held in the report register
+   * - 0x028
+     - ``FRAME_COUNT``
+     - compute
+     - RO
+     - bits 15:0, frame strobes sampled on ``frm_in`` since the compute reset, whatever ``ACT_EN`` is, wrapping from
+       65535 to 0
    * - 0x100 + 4w
      - ``SHADOW[w]``
      - compute
@@ -249,9 +255,35 @@ Fields not listed read as zero and ignore writes.
    * - ``ACT_COUNT``, ``REPORT_TAG``, ``ACT_DELAY``, ``CHAIN_POS``
      - 0
      -
+   * - ``FRAME_COUNT``
+     - 0
+     - one count for each ``clk`` edge at which ``frm_in`` is sampled high (see below)
    * - every coefficient and ``REPORT[j]``
      - 0
      -
+
+Frame count
+-----------
+
+``FRAME_COUNT`` lets the host check that frame strobes still reach an instance while it idles with ``ACT_EN`` at 0,
+for example the standby modem of a protected pair. Firmware compares it with its own count of frames, modulo 65536.
+
+Each ``clk`` edge at which ``frm_in`` is sampled high counts one, which is the specification's frame strobe. The chip
+drives single-cycle strobes, so each frame counts one. A strobe held high for ``n`` cycles counts ``n``, which shows
+a stretched strobe to the host. The count does not depend on ``ACT_EN``, on a pending activation or on a report
+leaving, and it wraps from 65535 to 0 with no flag.
+
+A strobe sampled at edge ``s`` is counted at edge ``s + 1``. A read returns the count as it stands at the read's
+sampling edge, which is the compute edge at which the register file loads its read data register (the third compute
+edge of the access, after the bridge's copy and the address decode). A read whose sampling edge is ``s + 2`` or later
+returns the new count, and one whose sampling edge is ``s + 1`` or earlier returns the count before it.
+
+The compute reset clears the count. With ``f`` the first ``clk`` edge after ``rst_n`` falls and ``r`` the first edge
+at which ``rst_n`` is sampled high, as in the specification's reset section, the count is 0 from edge ``f + 1``. Strobes
+sampled at edge ``r + 2`` and later are counted, and those sampled at ``r + 1`` or earlier are not, so a strobe in the
+first cycle after ``rst_n`` rises is not counted. With ``test_mode`` high the synchronizer is bypassed and strobes
+from edge ``r`` on are counted. Reads answer ERROR until ``BRIDGE.READY`` is high again, which is after edge ``r + 2``.
+``hresetn`` alone leaves the count as it is.
 
 Where requests meet
 -------------------
@@ -274,7 +306,20 @@ Where requests meet
    * - activation while a report is leaving
      - The new report is dropped, ``RPT_OVERRUN`` is set, and the staging and the count go ahead.
    * - frame strobe while an activation is pending
-     - Ignored. The strobe is still forwarded.
+     - Ignored. The strobe is still forwarded and counted in ``FRAME_COUNT``.
+   * - read of ``FRAME_COUNT`` at the edge of a strobe
+     - A strobe sampled at edge ``s`` is in a read that samples at ``s + 2`` or later, and not in one that samples at
+       ``s + 1`` or earlier.
+   * - frame strobe while no host access is in progress
+     - Counted. The count runs on the frame control's clock, which opens at every strobe, not on the register file's
+       clock, which opens only for host accesses and overruns.
+   * - frame strobe in the first ``clk`` cycles after ``rst_n`` rises
+     - Counted only if sampled at edge ``r + 2`` or later, where ``r`` is the first edge that samples ``rst_n`` high
+       (from ``r`` on with ``test_mode`` high).
+   * - ``rst_n`` alone while strobes arrive
+     - ``FRAME_COUNT`` is 0 from edge ``f + 1`` and counts again from the strobes sampled at ``r + 2``. A read that
+       sampled before ``f + 1`` may still end OKAY with the count before the reset, as for any transfer waiting on the
+       bridge when ``rst_n`` falls. Later reads answer ERROR until ``READY`` is high.
    * - write to ``ACT_DELAY`` while an activation is pending
      - The pending activation keeps the delay sampled with its strobe.
    * - write to ``CHAIN_POS`` while a report is leaving

@@ -251,6 +251,12 @@ Both ends must count the same activations. The count restarts at 0 after a compu
 2), and strobes ignored while ``ACT_EN`` is 0 do not count, so the chip tells the far end the count after either event. After reset the staged and active banks are zero, so a host that loads the shadow bank
 must see two activations before the FFE uses its coefficients.
 
+Every frame strobe also counts in the 16-bit frame count (``FRAME_COUNT``), whatever ``ACT_EN`` is and whether or not
+an activation is pending. A strobe sampled at edge ``s`` counts at edge ``s + 1``, and a strobe held high for ``n``
+cycles counts ``n``. The count restarts at 0 after a compute reset, counting strobes from edge ``r + 2`` on (see
+`Resets`_), and wraps from 65535 to 0. A standby instance idles with ``ACT_EN`` low, so its activation count stands
+still, and the frame count is what shows the host that strobes still reach it.
+
 Report chain
 ------------
 
@@ -357,8 +363,9 @@ the unit has drained.
      - postcursor estimator
      - the symbol's slicer error, or an accumulation in progress
    * - ``u_cg_report``
-     - frame control's report register, report tag, activation count and the state of the report being sent
-     - a strobe seen with ``ACT_EN`` set, an activation pending, or a report leaving
+     - frame control's report register, report tag, activation count, frame count and the state of the report
+       being sent
+     - a strobe seen, an activation pending, or a report leaving
    * - ``u_cg_regs``
      - the compute side of the register interface: the bridge's copy of the transfer and its read data, and the
        register file's address decode, ``CTRL``, ``ACT_DELAY``, ``CHAIN_POS``, the status flags, the overrun count
@@ -368,11 +375,12 @@ the unit has drained.
 
 Each gate also opens while its unit's reset distribution register is set, and while ``scan_en`` is high. A gate
 only saves power: every register behind it keeps its own load condition, and the enable is a superset of the cycles
-in which one of them can change. For the report gate these are an activation (which needs a strobe seen with
-``ACT_EN`` set or a pending activation) and the cycles in which a word of the report is sent. For the register gate
+in which one of them can change. For the report gate these are a strobe seen (which the frame count takes, whatever
+``ACT_EN`` is), an activation (which needs a strobe seen with ``ACT_EN`` set or a pending activation) and the cycles
+in which a word of the report is sent. For the register gate
 they are the three edges of a host access (copy, address decode, act with read data), the edge at which the bridge
 captures the read data, an input overrun and a report overrun (an activation while a report leaves). The activation
-count and the report tag that the register file reads live behind the report gate, and the pending flag that it reads
+count, the frame count and the report tag that the register file reads live behind the report gate, and the pending flag that it reads
 is ungated.
 
 Each enable is an OR of compute-domain registers through at most two gates, and no enable comes from a port. The
@@ -395,10 +403,11 @@ within their bound of the mean. The pass-through registers must forward every up
 also while the instance is in reset, so no enable stands in their path. The input stage samples ``rx_valid`` every
 cycle, and gating its sample registers would need an enable from a port.
 
-An idle block (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer) has every gate closed and
-clocks only the ungated registers above. This is the case that the testbench's idle run holds for 5,000 cycles and
-that the idle power figure measures. With ``ACT_EN`` high and strobes arriving, the report gate is open from each
-strobe until its report has left, at least 14 cycles a frame. Scan shift reaches every gated register, since
+An idle block (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer, no frame strobe) has every
+gate closed and clocks only the ungated registers above. This is the case that the testbench's idle run holds for 5,000 cycles and
+that the idle power figure measures. With ``ACT_EN`` low and strobes arriving, the report gate opens for one edge
+at each strobe, which the frame count takes. With ``ACT_EN`` high, it is open from each strobe until its report has
+left, at least 14 cycles a frame. Scan shift reaches every gated register, since
 ``scan_en`` opens every gate, and a chain holds the registers of one gate subtree where the placement allows.
 
 Resets

@@ -1,0 +1,37 @@
+# Functional ECO, routing step: filler back in, then a detailed route of the nets without wires, antenna repair
+# and a timing report on the router's estimates
+source flow/load.tcl
+set_thread_count $::env(ROUTE_THREADS)
+read_stage eco_place
+set ::clock_tree_built 1
+source flow/sdc.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_propagated_clock [all_clocks]
+
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The route can stop on a pin that it finds no access to (DRT-1231), on a net that the patch did not touch. That
+# net's wires are taken off and the route runs again, at most three times.
+set block [ord::get_db_block]
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1]} message]} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts "eco route: no access point on $pin, routing [$net getName] again"
+  global_route -start_incremental
+  odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental
+}
+
+source flow/antenna_rounds.tcl
+antenna_rounds eco_route
+
+write_db $build/eco.odb
