@@ -92,6 +92,7 @@ include flow/$(KIT)/config.mk
 
 # ECO=1 builds the functional ECO's level: the patched sources, synthesized again, patched into release 1.1's layout
 ifdef ECO
+include flow/$(KIT)/eco.mk
 BUILD_DIR ?= build/$(KIT)_eco
 DESIGN_JSON ?= $(DESIGN_DIR)/$(KIT)_eco.json
 BASE_DIR ?= build/$(KIT)
@@ -237,8 +238,8 @@ $(BUILD_DIR)/eco_changed.txt: $(BUILD_DIR)/eco_cones.stamp
 ECO_EXTRACT_SETTINGS := CLOCK_GATE_PATTERN
 ECO_PATCH_SETTINGS := SCAN_TWINS
 ECO_PLACE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER SCAN_ENABLE_PIN SCAN_IN_PIN PLACE_DENSITY \
-	SCAN_OUT_PIN REPAIR_DONT_USE ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE SETUP_MARGIN HOLD_MARGIN
-ECO_ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS ROUTE_THREADS
+	SCAN_OUT_PIN REPAIR_DONT_USE ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE SETUP_MARGIN HOLD_MARGIN ECO_LEAF_FANOUT
+ECO_ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS ROUTE_THREADS ROUTE_ADJUSTMENTS
 $(eval $(call stage,eco_extract,flow/eco_extract.tcl,$(BUILD_DIR)/synth.v $(BUILD_DIR)/eco_changed.txt $(BASE_DIR)/final.v,eco_cones.txt))
 $(eval $(call stage,eco_patch,flow/eco_patch.tcl,$(BUILD_DIR)/eco_cones.txt $(BASE_DIR)/final.odb,eco_patch.odb))
 $(eval $(call stage,eco_place,flow/eco_place.tcl,$(BUILD_DIR)/eco_patch.odb $(BASE_DIR)/scan_chains.txt flow/repair_setup.tcl $(TIMING),eco_place.odb))
@@ -393,9 +394,10 @@ check-liberty-use: $(BUILD_DIR)/kit_typ.libs
 	  done; \
 	done; \
 	exit $$status
-# The floorplan targets are judged where CI judges them, on the globally placed database
+# The floorplan targets are judged where CI judges them, on the globally placed database, and for the ECO's level
+# on its final layout
 check-floorplan:
-	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/6_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/$(if $(ECO),final,6_global_place).odb openroad -no_init -exit scripts/check_floorplan.tcl
 own-checks:
 	status=0; \
 	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack \
@@ -404,7 +406,14 @@ own-checks:
 	done; \
 	exit $$status
 
-# Layout pictures for the run records, placed and final
+# Layout pictures for the run records, placed and final, and for the ECO its placement with the new cells marked
+ifdef ECO
+image: runs/glendive_$(KIT)_eco_placed.png
+
+runs/glendive_$(KIT)_eco_placed.png: $(BUILD_DIR)/eco_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=eco_place IMAGE_MARKED="eco_cell_* u_frame/frame_count*" \
+	  $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 < /dev/null
+else
 image: runs/glendive_$(KIT)_placed.png runs/glendive_$(KIT)_final.png
 
 runs/glendive_$(KIT)_placed.png: $(BUILD_DIR)/place.odb flow/image.tcl
@@ -412,5 +421,6 @@ runs/glendive_$(KIT)_placed.png: $(BUILD_DIR)/place.odb flow/image.tcl
 
 runs/glendive_$(KIT)_final.png: $(BUILD_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=final $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1 < /dev/null
+endif
 
 endif

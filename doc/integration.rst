@@ -6,6 +6,20 @@ the constraints. This note says what the chip must provide around it. The figure
 release 1.1, which ``make signoff RELEASE=1`` rebuilt from a clean checkout of c219c6c (run record *Release 1.1
 from a clean checkout*). Release 1.1 adds two root clock gates to release 1.0 and changes nothing at the ports.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register ``FRAME_COUNT`` at 0x028 (*Glendive interface*, *Frame count*) by a
+functional ECO on each product's release 1.1 layout (run record *Release 1.2: the frame count ECO*). Firmware that
+watches a standby instance reads it and compares it with its own count of frames. In release 1.1 the address
+answers ERROR.
+
+The chip replaces the GDS, the netlist, the SPEF, the Liberty set, the SDC and the chain map with those of
+``build/handoff/glendive_KIT_eco/``. The LEF, and with it the floorplan, stays: the ECO keeps the ports, pin shapes,
+pin order and outline of release 1.1 and moves no release 1.1 cell, as the sign-off's ``[frozen]`` check compares.
+The IHP LEF of release 1.2 is byte for byte that of release 1.1, antenna figures included. The new registers are
+scan flops in the compute chains (see *Test*), so the chain map and the tester's patterns change.
+
 Hand-off package
 ----------------
 

@@ -38,6 +38,24 @@ proc release_base {} {
   }
 }
 
+# Pins of every routed signal net, to find the nets that this step changes as well
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] \
+      {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+set before [net_pins $block]
+set patch_touched [dict create]
+foreach name [read_list eco_touched_nets.txt] {
+  dict set patch_touched $name 1
+}
+
 remove_fillers
 set base_status [dict create]
 foreach inst [$block getInsts] {
@@ -117,25 +135,6 @@ detailed_placement
 release_base
 check_placement -verbose
 
-# The incremental global route routes the nets of every cell that moves from here on, so each new cell is set
-# down once more in its legal place
-global_route -start_incremental
-dict for {name -} $added {
-  set inst [$block findInst $name]
-  $inst setLocation {*}[$inst getLocation]
-}
-
-# Nets that the patch changed lose their wires
-set touched 0
-foreach name [read_list eco_touched_nets.txt] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "eco_place: $touched touched nets lost their wires"
-
 # Clock pins: a new register takes the leaf net of the nearest register under the same clock gate or port
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -184,11 +183,21 @@ foreach inst [$block getInsts] {
   dict lappend sinks [clock_source $clock] $inst
 }
 
-proc nearest {inst candidates} {
+# The nearest register whose net on PIN can take one more load (ECO_LEAF_FANOUT, empty for no bound: IHP's Liberty
+# allows eight loads on a pin). The clock leaf comes from a register under the same clock gate, the scan enable from
+# any register.
+proc loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+proc nearest {inst candidates pin} {
   lassign [centre $inst] x y
   set best ""
   set best_distance 0
   foreach other $candidates {
+    set net [[$other findITerm $pin] getNet]
+    if {$net eq "NULL" || ($::env(ECO_LEAF_FANOUT) ne "" && [loads $net] >= $::env(ECO_LEAF_FANOUT))} {
+      continue
+    }
     lassign [centre $other] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -199,6 +208,14 @@ proc nearest {inst candidates} {
   return $best
 }
 
+set scan_registers {}
+dict for {source insts} $sinks {
+  foreach inst $insts {
+    if {[$inst findITerm $::env(SCAN_ENABLE_PIN)] ne "NULL"} {
+      lappend scan_registers $inst
+    }
+  }
+}
 set new_registers {}
 foreach line [read_list eco_new_registers.txt] {
   lassign $line name source
@@ -206,10 +223,14 @@ foreach line [read_list eco_new_registers.txt] {
   if {![dict exists $sinks $source]} {
     error "eco_place: no register of the layout is clocked from $source"
   }
-  set neighbour [nearest $inst [dict get $sinks $source]]
+  set neighbour [nearest $inst [dict get $sinks $source] CLK]
+  set enabled [nearest $inst $scan_registers $::env(SCAN_ENABLE_PIN)]
+  if {$neighbour eq "" || $enabled eq ""} {
+    error "eco_place: no clock leaf under $source or no scan enable net can take $name"
+  }
   [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm $::env(SCAN_ENABLE_PIN)] connect [[$neighbour findITerm $::env(SCAN_ENABLE_PIN)] getNet]
-  puts "eco_place: $name clocked and enabled as [$neighbour getName]"
+  [$inst findITerm $::env(SCAN_ENABLE_PIN)] connect [[$enabled findITerm $::env(SCAN_ENABLE_PIN)] getNet]
+  puts "eco_place: $name clocked as [$neighbour getName], enabled as [$enabled getName]"
   lappend new_registers [list $inst $neighbour]
 }
 
@@ -288,29 +309,59 @@ foreach line $chains {
 }
 close $handle
 
-# Repair of the new logic only: the base layout's cells are left as they are. A buffer in front of a held cell's
-# pin is refused with RSZ-3006, which ends that repair: it is reported, and the timing after it is in the report.
-dict for {name -} $base_status {
-  [$block findInst $name] setDoNotTouch 1
-}
+# Repair of the new logic only. Slew, capacitance and fanout are repaired on the nets that the ECO made or changed,
+# with release 1.1's other nets marked do-not-touch, and a release 1.1 cell that the repair resized gets its own
+# master back, since its place is held. Timing is then repaired with release 1.1's cells marked do-not-touch: a
+# buffer in front of such a cell's pin is refused with RSZ-3006, which ends that repair, and is reported.
 estimate_parasitics -placement
 set file $::env(BUILD_DIR)/reports/eco_place_timing.txt
 report_worst_slack -max -digits 3 > $file
 report_worst_slack -min -digits 3 >> $file
-foreach step [list repair_design \
-    [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose] \
+
+set held_nets {}
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $patch_touched $name]} {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set masters [dict create]
+dict for {name -} $base_status {
+  dict set masters $name [[[$block findInst $name] getMaster] getName]
+}
+repair_design -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set restored 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "eco_place: $restored release 1.1 cells that the slew repair resized got their masters back"
+
+dict for {name -} $base_status {
+  [$block findInst $name] setDoNotTouch 1
+}
+foreach step [list [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose] \
     [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose]] {
   if {[catch {{*}$step} message]} {
-    puts "eco_place: [lindex $step 0] stopped: $message"
+    puts "eco_place: [lindex $step 0] [lindex $step 1] stopped: $message"
   }
 }
 dict for {name -} $base_status {
   [$block findInst $name] setDoNotTouch 0
 }
 
-# New repair cells join the patch's, and take places beside the held base
+# The patch's cells are now every cell that the base layout lacks, repair's included, and they take places beside
+# the held base
+set added [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $base_status [$inst getName]] && ![dict exists $added [$inst getName]]} {
+  if {![dict exists $base_status [$inst getName]]} {
     dict set added [$inst getName] 1
   }
 }
@@ -318,9 +369,38 @@ hold_base
 detailed_placement
 release_base
 check_placement -verbose
+
+# The incremental global route routes the nets of every cell that moves from here on, so each new cell is moved by
+# a site and back (a move to its own place is ignored)
+global_route -start_incremental
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+dict for {name -} $added {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setLocation $x $y
+}
+
+# Nets that the patch or this step changed lose their wires
+set touched 0
+set changed [dict keys $patch_touched]
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco_place: $touched routed nets lost their wires"
+
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/eco_congestion.rpt
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max -digits 3 >> $file
 report_tns -digits 3 >> $file
 report_worst_slack -min -digits 3 >> $file
@@ -328,7 +408,7 @@ set endpoints [concat [read_list eco_patched.txt] [lmap line [read_list eco_new_
 report_checks -path_delay max -to [get_cells $endpoints] -group_path_count 5 -digits 3 >> $file
 report_checks -path_delay min -to [get_cells $endpoints] -group_path_count 5 -digits 3 >> $file
 
-set handle [open $::env(BUILD_DIR)/eco_added_cells.txt w]
+set handle [open $::env(BUILD_DIR)/eco_place_cells.txt w]
 dict for {name -} $added {
   puts $handle [list $name [[[$block findInst $name] getMaster] getName]]
 }

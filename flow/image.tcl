@@ -1,4 +1,5 @@
-# Layout picture of one stage: the placed one with the eight largest units coloured, the final one with its wires
+# Layout picture of one stage: the placed one with the eight largest units coloured (or the cells that IMAGE_MARKED
+# names), the final one with its wires
 read_db $::env(BUILD_DIR)/$::env(IMAGE_STAGE).odb
 
 # The GUI starts offscreen, draws and saves, then hands back
@@ -17,11 +18,17 @@ set view {
     gui::set_display_controls "Nets/Ground" visible false
   }
   set colour 0
-  foreach unit {u_ffe0 u_ffe1 u_bank0 u_bank1 u_lms u_pc u_frame u_regs} {
-    if {$::env(IMAGE_STAGE) ne "final"} {
-      select -type Inst -name "$unit/*" -highlight $colour
+  if {[info exists ::env(IMAGE_MARKED)]} {
+    foreach pattern $::env(IMAGE_MARKED) {
+      select -type Inst -name $pattern -highlight 0
     }
-    incr colour
+  } else {
+    foreach unit {u_ffe0 u_ffe1 u_bank0 u_bank1 u_lms u_pc u_frame u_regs} {
+      if {$::env(IMAGE_STAGE) ne "final"} {
+        select -type Inst -name "$unit/*" -highlight $colour
+      }
+      incr colour
+    }
   }
   gui::fit
   save_image -width 1000 $::env(IMAGE)

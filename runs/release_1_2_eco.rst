@@ -1,0 +1,159 @@
+Release 1.2: the frame count ECO
+================================
+
+Release 1.2 adds ``FRAME_COUNT`` (0x028), a read-only count of the frame strobes that an instance samples, so that
+firmware can see that strobes still reach a standby instance whose ``ACT_EN`` is low (*Glendive interface*, *Frame
+count*). Release 1.1's layouts are what the chip floorplans use, so the change is made as a functional ECO on each
+product's release 1.1 final database. Release 1.1's RTL, bench, scripts and configurations are unchanged and still
+build its databases. The RTL and bench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make
+applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src/``, and each product has its own sign-off configuration
+(``signoff/glendive_KIT_eco.toml``) with the locked limits, a ``[frozen]`` table and the ECO's own goals.
+
+The change
+----------
+
+The count sits in frame control on the report gate's clock. It adds one at every edge whose strobe register
+(``frm_out``) is high, so a strobe sampled at edge ``s`` counts at ``s + 1``, and the report gate's enable takes
+the strobe register whatever ``ACT_EN`` is. The register file reads the count at 0x028, and the AHB-Lite slave's
+decode accepts 0x028 among the compute registers. Nothing else at a port or register changes. The change was
+reviewed before the patch was applied to a layout (fifth table of ``doc/design_review.rst``). The review's one
+medium finding, the new registers left out of the scan chains, is fixed by the ECO's scan step below.
+
+The bench checks the count after known numbers of single and held strobes with ``ACT_EN`` low and high, the wrap,
+reads swept across a strobe, strobes around the release of ``rst_n`` with ``test_mode`` low and high, ``rst_n`` and
+``hresetn`` alone among strobes, and strobes with the bus idle. These checks run at the end of the ``counters`` run
+(the sign-off allows twelve runs) and alone with ``+test=frame_count``. Two planted faults in the counter (a count
+one edge late, and a count that saturates) each fail the bench, and both are ``[[fault]]`` entries of the ECO
+configurations. On the patched sources the bench passed on both levels (lock, design and bench), and coverage and
+mutants passed (ASAP7 29 of 30 and 19 of 20 mutants caught, IHP 28 of 30 and 19 of 20, no survivor in the new
+logic).
+
+How the ECO is built
+--------------------
+
+``make ECO=1 KIT=asap7`` (or ``ihp``) runs these stages in ``build/KIT_eco/``, each a script that saves its result
+and is redone when its inputs' content changes. The base level's own make first brings ``build/KIT/`` to its final
+database, which is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - what it does
+   * - synthesis
+     - the patched RTL through the same ORFS synthesis as release 1.1; this netlist is ``files.synth``, which
+       ``equiv`` proves the ECO layout against
+   * - ``flow/eco_cones.tcl``
+     - Yosys compares release 1.1's RTL with the patched RTL point by point (``equiv_make``, ``equiv_simple``). The
+       19 points that differ (``compute_hit``, bits 15 to 0 of the register file's read value, and the report
+       gate's enable) reach 53 registers and clock gates through logic: ``hrdata``, ``hresp``, ``hreadyout``,
+       ``req_valid`` and ``waiting`` of the AHB-Lite slave, bits 15 to 0 of the register file's read data and the
+       report gate ``u_cg_report``
+   * - ``flow/eco_extract.tcl``
+     - in the resynthesized netlist, the fan-in cone of each of those data pins and of every register that the base
+       layout lacks (the 16 count registers and ``offset[5]`` of the register file's decode on ASAP7, which release
+       1.1's synthesis had removed as unread), back to registers and ports. Registers are matched by name. A memory
+       that one synthesis writes as ``report[word][bit]`` and the other as one wide word is matched by its running
+       bit index
+   * - ``flow/eco_patch.tcl``
+     - the cones go into release 1.1's final database as new cells and nets, joined to the layout's registers and
+       to its input ports behind their input and hold buffers. The patched pins let go of their old nets, and the
+       gates that then drive nothing are removed, back through their inputs until none is left
+   * - ``flow/eco_place.tcl``
+     - the new cells start at the mean of the placed cells on their nets, the global placer spreads them (release
+       1.1's cells held, density 0.66) and the legalizer places them. Each new register takes the clock leaf and
+       scan enable of the nearest register under the same clock gate and joins that register's scan chain right
+       after it, and the chain map is written again. Timing repair works on the new logic only, with release 1.1's
+       cells marked do-not-touch. Nets whose pins changed lose their wires, and the incremental global route routes
+       them
+   * - ``flow/eco_route.tcl``
+     - filler, detailed route of the nets without wires (with the DRT-1231 retry of release 1.1's closure ECO),
+       antenna rounds
+   * - ``flow/final.tcl`` and the views
+     - as for release 1.1: final database, DEF, netlists, GDS, then LEF, Liberty, SPEF and SDC, each corner and mode
+       in a session of its own, and the hand-off package ``build/handoff/glendive_KIT_eco/``
+
+Sizes
+-----
+
+The cones come from the resynthesized netlist, so most of the patch is the register file's read multiplexer, which
+feeds bits 15 to 0 of the read data whole. Figures are from the ECO's netlist step (``eco_patch.log``, and the cone
+split from ``eco_cones.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cone
+     - ASAP7 cells
+     - IHP cells
+   * - read data bits 15 to 0 (16 endpoints)
+     - 4,750
+     - 1,411
+   * - ``hrdata`` (32)
+     - 178
+     - 201
+   * - ``hresp``, ``hreadyout``, ``req_valid``, ``waiting`` (4)
+     - 49
+     - 55
+   * - report gate enable (1)
+     - 6
+     - 4
+   * - new registers' inputs (16 or 17)
+     - 63
+     - 57
+   * - cells added at the netlist step (cone cells and new registers)
+     - 5,030
+     - 1,703
+   * - cells removed (the old cones, once dead)
+     - 3,308
+     - 1,132
+   * - release 1.1 nets whose pins changed
+     - 2,943
+     - 1,263
+
+The cones overlap, so the rows above the totals add up to more than the totals. The ECO's own goals in the ECO
+configurations were set from the netlist step's figures before any ECO layout was built: cells added at most a tenth
+over them (5,530 and 1,870), cells removed at most 2% over (3,375 and 1,155), nets rerouted at most a seventh over
+the new and changed nets (9,170 and 3,400).
+
+A metal-only version
+--------------------
+
+Release 1.1 has no spare cells, so this ECO places new cells on every layer. Of the patch as built, only the new
+registers and their cones (63 cells on ASAP7, 6 of them buffers, and 57 on IHP, 2 of them buffers) are new function.
+The rest rebuilds logic that release 1.1 already has. A metal-only version would keep the old read multiplexer and
+put the count in front of it. From the patch's own cells, that needs on each product the new registers' cones (the
+incrementer and its enable, about 60 gates of the kinds above: inverters, two- and three-input AND, OR, XNOR and
+AND-OR), 16 AND-OR gates to put the count onto the read data ahead of the data registers, 4 to 6 gates for the 0x028
+decode and the slave's address check, one OR for the report gate's enable, and 17 scan flops on ASAP7 (16 on IHP,
+whose release 1.1 netlist already has ``offset[5]``), so about 85 spare gates and 17 spare flops. The flops and the
+incrementer would have to stand in frame control, and the AND-OR gates beside the register file's read data
+registers (the north middle of the ASAP7 die and the south-west of the IHP die, where the placed pictures show the
+ECO's cells), with the decode gates near the AHB-Lite slave on the west edge.
+
+First ECO runs
+--------------
+
+The ECO stages were developed on the development build, each run taken as far as it went. What each decided:
+
+#. The first placement put each new cell at the mean of its placed neighbours and legalized it. On IHP the read
+   multiplexer's cells piled up, global routing took the non-default rule off clock trunks to relieve congestion
+   (GRT-0273), and setup was -1.1 ns at the placement estimate. The global placer now spreads the new cells with
+   release 1.1's cells held (density 0.66), and timing repair works on the new logic.
+#. ``repair_design`` with release 1.1's cells marked do-not-touch stopped at the first buffer it wanted in front of
+   one of their pins (RSZ-3006), so no fanout was repaired. The slew, capacitance and fanout repair now holds
+   release 1.1's unchanged nets instead of its cells, and gives any resized release 1.1 cell its master back (none
+   was resized in either level).
+#. The first IHP sign-off of an ECO layout failed fanout on the report gate's clock leaves (15 loads of 8) and on
+   scan enable nets, where the new registers had joined their nearest neighbour's nets. Each new register now joins
+   the nearest clock leaf under its gate, and the nearest scan enable net, that drives fewer than eight loads.
+#. The same sign-off found 1,832 nets open (routing, LVS and parasitics). The incremental global route only routes
+   nets that are made, or lose their wires, while it is open, and the patch's nets are made a stage earlier, so they
+   had no guides and the detailed router left them alone. That run's other groups passed, ``equiv`` and ``frozen``
+   among them, but it signs nothing off. The routing step now makes every net without wires again inside an
+   incremental global route.
+#. With only the guide-less nets made again, the detailed route started at 38,236 violations on IHP (mostly shorts
+   on Metal2 and Metal3) and stood at 25,756 after three passes, and ASAP7 at 39,184 and 17,179. The release 1.1
+   nets whose pins changed still had the guides of their old pins. Both runs were stopped, and the routing step now
+   makes every net without wires again, so that those nets get guides for their new pins.

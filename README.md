@@ -14,6 +14,18 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ![ASAP7 level, final layout](runs/glendive_asap7_final.png)
 
+## Release 1.2, in progress
+
+Release 1.2 adds `FRAME_COUNT` (0x028), a read-only count of the frame strobes that an instance samples, so that
+firmware can check a standby instance (`doc/interface.rst`, *Frame count*). It is built as a functional ECO on
+release 1.1's layouts, which the chip floorplans keep: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of
+the sources in `build/eco/src/`, the ECO stages (`flow/eco_*.tcl`) patch the changed cones into release 1.1's final
+database of each product, and `signoff/glendive_KIT_eco.toml` signs the result off with the locked limits, a
+`[frozen]` table against release 1.1 and the ECO's own goals (`runs/release_1_2_eco.rst`). `make signoff` now signs
+off these ECO levels, after building release 1.1's databases, which it still rebuilds byte for byte from the same
+scripts; `make signoff-base` signs off release 1.1's own layouts. Release 1.2 is not released yet: no clean-checkout
+run of it has been made, and the ECO levels have not reached SIGNOFF PASS (see *What is closed and what is open*).
+
 ## Release 1.1
 
 Release 1.1 is commit c219c6c, signed off for both products. It adds two root clock gates, one for frame control's
@@ -104,6 +116,11 @@ Closed:
 
 Open:
 
+* Release 1.2 (`FRAME_COUNT`, a functional ECO on release 1.1's layouts) is not signed off. Its patches, review,
+  bench checks, ECO stages and sign-off configurations have landed, and the bench passes on the patched sources at
+  both levels with coverage and mutants (lock, design, bench, coverage, mutants). The ECO layouts have not yet
+  reached SIGNOFF PASS: the first ECO runs and what each decided are in `runs/release_1_2_eco.rst`, with the state of
+  the last one. No clean-checkout run of release 1.2 has been made.
 * The bench cannot see three terms of the register gate's enable (the bridge's decode, act and capture stages),
   because the synchronized request covers them in every order of events that the two synchronizers allow. A bridge
   without the decode term passed every bench run. The terms are kept so that the register file never acts on a
@@ -138,11 +155,13 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, lock, design and bench on both ECO levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages for both levels, or one with `KIT=asap7` or `KIT=ihp`; `final` ends with the GDS |
 | `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF (with antenna figures on IHP), netlist, constraints of each mode, SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make handoff` | the hand-off package of each product in `build/handoff/glendive_KIT/`, with `MANIFEST.txt` naming the commit |
-| `make signoff` | every level to its hand-off package, then the whole `signoff run`, the idle power and the project's own checks (`make own-checks`); `RELEASE=1` applies the release bars |
+| `make signoff` | release 1.2: each product's release 1.1 databases, the ECO on them and its hand-off package, then the whole `signoff run` of the ECO configuration, the idle power and the project's own checks (`make ECO=1 own-checks`); `RELEASE=1` applies the release bars |
+| `make signoff-base` | the same for release 1.1's own layouts and configurations |
+| `make ECO=1 KIT=asap7 final` (or `handoff`, `own-checks`, `image`) | the ECO level of one product in `build/KIT_eco/`: patched sources, resynthesis, the changed cones, patch, placement and route of the ECO, then the final database and GDS; `make eco-src` only applies the patches |
 | `make power-cases` | the own idle-power check in three more cases on the final layout: `hclk` held low, `ACT_EN` high with a strobe every 64 cycles, and the last instance of a full column (not part of `make signoff`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
