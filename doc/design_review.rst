@@ -377,7 +377,7 @@ specification. The frame count checks named here run at the end of the bench's `
      - medium
      - The ECO swaps every new register for its scan twin and stitches it into the chain of the register nearest to
        it under the same clock gate. The chain map of the hand-off is written again with the new positions.
-     - scan shift simulation through every chain of the ECO layouts (``make ECO=1 check-scan``)
+     - scan shift simulation through every chain of the ECO layouts (``make ECO=1 check-scan``), not run yet
    * - 44
      - A strobe while the register gate ``u_cg_regs`` is closed (``ACT_EN`` low, no host access).
      - none
@@ -389,7 +389,8 @@ specification. The frame count checks named here run at the end of the bench's `
      - none
      - The gate's enable now holds the strobe register, so it opens for edge ``s + 1``, and the reset distribution
        register opens it through the reset. The other registers behind it keep their own load conditions.
-     - frame count checks, passing. ``equiv`` of the ECO layouts against the patched RTL's netlist
+     - frame count checks, passing. ``equiv`` of the ECO layouts against the patched RTL's netlist, passing on the
+       first IHP ECO layout, which was not routed in full
    * - 46
      - ``rst_n`` alone while a read of ``FRAME_COUNT`` waits on the bridge, its register file edge at ``f - 2`` or
        earlier. The read ends OKAY with the count before the reset, about seven cycles after ``f + 1``, while the new
@@ -408,7 +409,7 @@ specification. The frame count checks named here run at the end of the bench's `
      - none, if kept
      - They join a compute chain under their own gate's clock, shift hold closes at both corners, and on ASAP7 the
        chain map counts the inverting scan flops again.
-     - scan shift simulation and shift-mode timing of the ECO layouts
+     - scan shift simulation and shift-mode timing of the ECO layouts, not run yet
    * - 49
      - A strobe held for five cycles, with ``ACT_EN`` low and high.
      - none
@@ -425,14 +426,15 @@ specification. The frame count checks named here run at the end of the bench's `
        register's output port path now that it has more loads.
      - none
      - The enable starts at the same registers through fewer gates. The port path is left to sign-off.
-     - sign-off setup and port budgets of the ECO layouts
+     - sign-off setup and port budgets of the ECO layouts, not run yet on a routed ECO layout
    * - 52
      - The specification's idle case has no strobe and says that every gate is closed, while a standby modem sees a
        strobe every frame, at which the report gate now opens for one edge.
      - low (text)
      - The idle case now says there is no strobe, and the specification says what a strobe opens. The sign-off idle
        run is unchanged.
-     - idle power case with ``ACT_EN`` high and strobes every 64 cycles (``make power-cases``), ECO layouts
+     - idle power case with ``ACT_EN`` high and strobes every 64 cycles (``make power-cases``) on the ECO layouts,
+       not run yet
    * - 53
      - The documents describe ``FRAME_COUNT`` while the RTL of release 1.1 answers ERROR at 0x028.
      - low (text)

@@ -370,18 +370,8 @@ detailed_placement
 release_base
 check_placement -verbose
 
-# The incremental global route routes the nets of every cell that moves from here on, so each new cell is moved by
-# a site and back (a move to its own place is ignored)
-global_route -start_incremental
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-dict for {name -} $added {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $site_width}] $y
-  $inst setLocation $x $y
-}
-
-# Nets that the patch or this step changed lose their wires
+# Nets that the patch or this step changed lose their wires. The routing step gives them guides for their new pins,
+# together with the nets that the patch made.
 set touched 0
 set changed [dict keys $patch_touched]
 dict for {name pins} [net_pins $block] {
@@ -397,8 +387,6 @@ foreach name [lsort -unique $changed] {
   }
 }
 puts "eco_place: $touched routed nets lost their wires"
-
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/eco_congestion.rpt
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 >> $file

@@ -503,9 +503,60 @@ later run with it.
      - as 1.0
      - as 1.0
      - ``release_1_1.rst``
+   * - frame count ECO, new cells at their neighbours' mean and legalized
+     - ihp
+     - ECO placement, stopped
+     - -1.118 ns (placement estimate)
+     -
+     - +0.061 ns
+     - congested (GRT-0273)
+     -
+     -
+     - ``release_1_2_eco.rst``
+   * - frame count ECO, new cells spread by the placer, timing repair
+     - ihp
+     - GDS, sign-off FAIL (1,832 nets open, fanout)
+     - +0.030 ns (placement estimate, after repair)
+     -
+     - +0.061 ns
+     -
+     - 0
+     -
+     - ``release_1_2_eco.rst``
+   * - frame count ECO, guides made for the patch's nets only
+     - ihp
+     - detailed route, stopped after three passes
+     -
+     -
+     -
+     -
+     - 25,756
+     -
+     - ``release_1_2_eco.rst``
+   * - frame count ECO, guides made for the patch's nets only
+     - asap7
+     - detailed route, stopped after two passes
+     - +57.7 ps (placement estimate)
+     -
+     - +5.5 ps
+     -
+     - 17,179
+     -
+     - ``release_1_2_eco.rst``
+   * - frame count ECO, guides made for every net without wires
+     - ihp
+     - detailed route, running at the end of the session
+     -
+     -
+     -
+     - 3,438 (global route of the same nets)
+     - 23,128 after two passes
+     -
+     - ``release_1_2_eco.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
 ``glendive_ihp_placed.png``. The final layouts with their wires are ``glendive_asap7_final.png`` and
-``glendive_ihp_final.png``. From the frozen RTL on, slack is from the sign-off command's extraction once a run
+``glendive_ihp_final.png``. The placed ECO layouts of release 1.2, with the ECO's cells marked, are
+``glendive_asap7_eco_placed.png`` and ``glendive_ihp_eco_placed.png``. From the frozen RTL on, slack is from the sign-off command's extraction once a run
 reaches GDS.

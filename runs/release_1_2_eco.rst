@@ -157,3 +157,55 @@ The ECO stages were developed on the development build, each run taken as far as
    on Metal2 and Metal3) and stood at 25,756 after three passes, and ASAP7 at 39,184 and 17,179. The release 1.1
    nets whose pins changed still had the guides of their old pins. Both runs were stopped, and the routing step now
    makes every net without wires again, so that those nets get guides for their new pins.
+#. With every net without wires made again, the IHP global route of the 3,146 nets overflowed (a full global route
+   of the same nets read 3,438 overflows, most on Metal3 between x = 200 and 500 um and y = 0 and 400 um, where the
+   new cells stand), and the detailed route started at 36,141 violations and stood at 23,128 after two passes. A
+   routability-driven placement of the new cells diverged (GPL-0305, with 373% of inflation). That route was left
+   to run as the session ended (see *State* below).
+
+What the first IHP sign-off showed
+----------------------------------
+
+The IHP layout of run 4 above (the patch's nets left unrouted) went through the sign-off command as far as LVS and
+DRC, with the ECO configuration. It signs nothing off, but it checked the ECO's logic and bookkeeping on a real
+layout: ``equiv`` against the resynthesized patched netlist, ``rtl``, ``gatesim``, ``frozen`` (7 of 7: ports,
+pins, pin order, outline, placement and clock tree, with the removed cells and new sinks listed), ``structure``,
+``crossings``, ``bench``, ``coverage``, ``mutants``, ``placement``, ``grid``, ``ir``, ``antenna``, ``clocks``,
+``sdc``, ``constrained`` and ``exceptions`` passed. ``slack`` and ``power`` passed too, but on parasitics that lacked
+1,832 nets. It failed ``routing``, ``lvs`` and ``parasitics`` on the open nets and ``electrical`` on fanout (35 pins
+over eight), which runs 3 and 4 above then addressed. DRC was stopped before it ended.
+
+The release 1.1 LEF and the ECO's
+---------------------------------
+
+The LEF that ``make ECO=1 KIT=ihp views`` wrote from that IHP ECO layout is byte for byte release 1.1's, antenna
+figures included. The ASAP7 ECO layout has not reached its views yet.
+
+The 204 non-default-spacing violations of release 1.1 (ASAP7)
+--------------------------------------------------------------
+
+Release 1.1's ASAP7 closure ECO (``flow/eco.tcl``) ends its detailed route with 204 violations, all within
+x < 140 um and y < 80 um, the south-west corner where the clocks enter and the root gates stand. 175 are metal
+spacing, mostly between a clock net with a non-default rule (the trunks ``clknet_0_*`` of the root gates, of ``clk``
+and ``hclk`` and of the bank gates) and the M1 or M2 rails, and the rest spacing and shorts among signal nets there
+(``eco_drc.rpt`` of that stage). 87 nets are named, 49 of them with a rule ``CTS_NDR_*``. The main route of release 1.1 ended with none
+(``route_drc.rpt``). A comparison of the DEF of the routed database before and after the closure ECO shows that 63
+of the 87 nets were rerouted by it, 26 of them clock nets with a rule, although the pins of only two changed: the router rips up and reroutes neighbours of the nets it must route, here the reset delay chain and the
+slew and hold buffers that the closure ECO placed at the west edge, and could not then keep the trunks' double
+spacing against the rails at the gates. The DRT-1231 stop made it route the whole block a second time, which ended
+at the same 204.
+
+Clearing them needs the trunks routed again with their rule and nothing else moving: their wires taken off before
+the route, with the signal nets around them left in place, so that the trunks are routed first in the corner. No
+cell needs to move. That was not tried in this ECO's route yet, and the ASAP7 ECO route has not yet ended, so
+whether it adds violations of its own is not known.
+
+State at the end of this session
+--------------------------------
+
+Neither ECO level has a routed layout. The IHP route of run 5 was still in its passes as this record was written,
+and the ASAP7 route was stopped at 17,179 violations after two passes, before the change of run 5. The design cause
+is the size of the patch: cones copied whole from the resynthesized netlist rebuild the read multiplexer, so 3,146
+(IHP) and 7,984 (ASAP7) nets cross the die again through routing that release 1.1 had already filled. The next
+step is to stop each cone at the nets of the new netlist that are proved equal to a net of the layout, so that the
+old multiplexer stays and only the logic that differs is copied, and to place and route that smaller patch.
