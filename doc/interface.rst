@@ -273,13 +273,14 @@ drives single-cycle strobes, so each frame counts one. A strobe held high for ``
 a stretched strobe to the host. The count does not depend on ``ACT_EN``, on a pending activation or on a report
 leaving, and it wraps from 65535 to 0 with no flag.
 
-A strobe sampled at edge ``s`` is counted at edge ``s + 1``. A read returns the count as it stands at the read's
-sampling edge, which is the compute edge at which the register file loads its read data register (the third compute
-edge of the access, after the bridge's copy and the address decode). A read whose sampling edge is ``s + 2`` or later
-returns the new count, and one whose sampling edge is ``s + 1`` or earlier returns the count before it.
+A strobe sampled at edge ``s`` is counted at edge ``s + 1``. A read returns the count as it stands just before
+the read's sampling edge, which is the compute edge at which the register file loads its read data register (the
+third compute edge of the access, after the bridge's copy and the address decode). A read whose sampling edge is
+``s + 2`` or later returns the new count, and one whose sampling edge is ``s + 1`` or earlier returns the count
+before it.
 
 The compute reset clears the count. With ``f`` the first ``clk`` edge after ``rst_n`` falls and ``r`` the first edge
-at which ``rst_n`` is sampled high, as in the specification's reset section, the count is 0 from edge ``f + 1``. Strobes
+at which ``rst_n`` is sampled high, as in the specification (*Resets*), the count is 0 from edge ``f + 1``. Strobes
 sampled at edge ``r + 2`` and later are counted, and those sampled at ``r + 1`` or earlier are not, so a strobe in the
 first cycle after ``rst_n`` rises is not counted. With ``test_mode`` high the synchronizer is bypassed and strobes
 from edge ``r`` on are counted. Reads answer ERROR until ``BRIDGE.READY`` is high again, which is after edge ``r + 2``.
