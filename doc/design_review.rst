@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 was shown with a failing case, and the plan was fixed. A second reading of the plan raised the cases in the second
 table, and the change that followed (the staged bank) was reviewed again, with the results in the third table. The
 root gates added for idle power after release 1.0 were reviewed in the same way (fourth table), and so was the frame
-count of release 1.2 (fifth table). The last column names the test or run that covers each fault. Where a run has not been made yet, the column says so.
+count of release 1.2 (fifth table). The last column names the test or run that covers each fault. Where a run has
+not been made yet, the column says so.
 
 First review
 ------------

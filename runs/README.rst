@@ -550,7 +550,7 @@ later run with it.
      -
      -
      - 3,438 (global route of the same nets)
-     - 23,128 after two passes
+     - 14,314 after five passes
      -
      - ``release_1_2_eco.rst``
 

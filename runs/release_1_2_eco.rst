@@ -159,7 +159,7 @@ The ECO stages were developed on the development build, each run taken as far as
    makes every net without wires again, so that those nets get guides for their new pins.
 #. With every net without wires made again, the IHP global route of the 3,146 nets overflowed (a full global route
    of the same nets read 3,438 overflows, most on Metal3 between x = 200 and 500 um and y = 0 and 400 um, where the
-   new cells stand), and the detailed route started at 36,141 violations and stood at 23,128 after two passes. A
+   new cells stand), and the detailed route started at 36,141 violations and stood at 14,314 after five passes. A
    routability-driven placement of the new cells diverged (GPL-0305, with 373% of inflation). That route was left
    to run as the session ended (see *State* below).
 
@@ -188,23 +188,45 @@ Release 1.1's ASAP7 closure ECO (``flow/eco.tcl``) ends its detailed route with 
 x < 140 um and y < 80 um, the south-west corner where the clocks enter and the root gates stand. 175 are metal
 spacing, mostly between a clock net with a non-default rule (the trunks ``clknet_0_*`` of the root gates, of ``clk``
 and ``hclk`` and of the bank gates) and the M1 or M2 rails, and the rest spacing and shorts among signal nets there
-(``eco_drc.rpt`` of that stage). 87 nets are named, 49 of them with a rule ``CTS_NDR_*``. The main route of release 1.1 ended with none
-(``route_drc.rpt``). A comparison of the DEF of the routed database before and after the closure ECO shows that 63
-of the 87 nets were rerouted by it, 26 of them clock nets with a rule, although the pins of only two changed: the router rips up and reroutes neighbours of the nets it must route, here the reset delay chain and the
-slew and hold buffers that the closure ECO placed at the west edge, and could not then keep the trunks' double
+(``eco_drc.rpt`` of that stage). 87 nets are named, 49 of them with a rule ``CTS_NDR_*``. The main route of release
+1.1 ended with none (``route_drc.rpt``). A comparison of the DEF of the routed database before and after the closure
+ECO shows that 63 of the 87 nets were rerouted by it, 26 of them clock nets with a rule, although the pins of only
+two changed: the router rips up and reroutes neighbours of the nets it must route, here the reset delay chain and
+the slew and hold buffers that the closure ECO placed at the west edge, and could not then keep the trunks' double
 spacing against the rails at the gates. The DRT-1231 stop made it route the whole block a second time, which ended
 at the same 204.
 
-Clearing them needs the trunks routed again with their rule and nothing else moving: their wires taken off before
-the route, with the signal nets around them left in place, so that the trunks are routed first in the corner. No
-cell needs to move. That was not tried in this ECO's route yet, and the ASAP7 ECO route has not yet ended, so
-whether it adds violations of its own is not known.
+Clearing them was tried on a copy of release 1.1's final ASAP7 database, outside the flow: the wires of the 49 nets
+with a rule that the report names were taken off, with those of three signal nets (the two whose pins the closure
+ECO changed, and one more, below), and the detailed router ran on the block (5 threads). It started at 147
+violations, had 1 left (metal spacing on M4) after its second pass and none after its third. No cell moved. So
+clearing them takes one detailed route of the block with the wires of the clock nets with a rule in that corner
+taken off first, about 25 minutes here. The trial's layout went through no sign-off, so its timing with the trunks
+routed again is not known. The ASAP7 ECO's route has not ended yet, so that step is not yet in it, and whether the
+ECO adds violations of its own is not known.
+
+That trial's first attempt stopped at the router's pin access with DRT-1231 on
+``u_bank0/g_group[1].shadow[0][36]``'s scan input, the same pin on which both ASAP7 ECO routes stopped. The stop
+therefore comes from release 1.1's layout, not from the ECO's cells. Taking that pin's net
+(``u_bank0/_0216_``) off as well let the router go on.
+
+Release 1.1 still builds from the release 1.2 sources
+-----------------------------------------------------
+
+The ECO may not change how release 1.1's databases are built. The base stages' scripts, RTL and constraints are
+those of c219c6c (under ``flow/`` only the ECO's new files and the picture script differ), and the settings file
+that make writes for every base stage of both levels equals the one of the release 1.1 run. A fresh clone of
+4c046b1 with an empty ``build/`` then ran ``make KIT=ihp final``: all 11 IHP stage databases, the final DEF and the
+final netlist are byte for byte those of the release 1.1 run, and the GDS differs only in the dates of its library
+and structure records. The synthesized netlist differs only in the source paths of its attributes, which name the
+checkout. The ASAP7 level was not rebuilt in this session.
 
 State at the end of this session
 --------------------------------
 
-Neither ECO level has a routed layout. The IHP route of run 5 was still in its passes as this record was written,
-and the ASAP7 route was stopped at 17,179 violations after two passes, before the change of run 5. The design cause
+Neither ECO level has a routed layout. The IHP route of run 5 stood at 14,314 violations after five passes
+(36,141, 23,128, 20,342 and 15,763 before) and was still running when the session ended, and the ASAP7 route was
+stopped at 17,179 violations after two passes, before the change of run 5. The design cause
 is the size of the patch: cones copied whole from the resynthesized netlist rebuild the read multiplexer, so 3,146
 (IHP) and 7,984 (ASAP7) nets cross the die again through routing that release 1.1 had already filled. The next
 step is to stop each cone at the nets of the new netlist that are proved equal to a net of the layout, so that the

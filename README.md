@@ -22,8 +22,10 @@ release 1.1's layouts, which the chip floorplans keep: `eco/rtl.patch` and `eco/
 the sources in `build/eco/src/`, the ECO stages (`flow/eco_*.tcl`) patch the changed cones into release 1.1's final
 database of each product, and `signoff/glendive_KIT_eco.toml` signs the result off with the locked limits, a
 `[frozen]` table against release 1.1 and the ECO's own goals (`runs/release_1_2_eco.rst`). `make signoff` now signs
-off these ECO levels, after building release 1.1's databases, which it still rebuilds byte for byte from the same
-scripts; `make signoff-base` signs off release 1.1's own layouts. Release 1.2 is not released yet: no clean-checkout
+off these ECO levels, after building release 1.1's databases; `make signoff-base` signs off release 1.1's own
+layouts. Release 1.1's databases still come out as before: a fresh clone of 4c046b1 rebuilt all 11 IHP stage
+databases byte for byte those of the release 1.1 run, and every ASAP7 base stage has the same scripts and settings
+as that run (the ASAP7 rebuild was not run). Release 1.2 is not released yet: no clean-checkout
 run of it has been made, and the ECO levels have not reached SIGNOFF PASS (see *What is closed and what is open*).
 
 ## Release 1.1
@@ -133,7 +135,10 @@ Open:
 * On ASAP7 the ECO's incremental route stops once on a pin it finds no access to (DRT-1231,
   `u_lms/old_i3[15]`'s scan enable), on a net the ECO did not touch. The stage routes that net again and goes on,
   but the route then ends with 204 spacing violations between clock nets with a non-default rule and the rails,
-  which the sign-off router check (held to the LEF's spacing) and the DRC deck pass.
+  which the sign-off router check (held to the LEF's spacing) and the DRC deck pass. They come from that route
+  rerouting clock trunks in the south-west corner beside its buffers, and a trial outside the flow cleared them by
+  routing the 49 clock nets with a rule there again, moving no cell (`runs/release_1_2_eco.rst`). Neither release
+  carries that fix yet.
 * The flow stacks the root gates beside the clock pin before the tree is built, but in the built tree each stands
   near its registers. The idle figures are measured on that tree.
 * `make check-stack` leaves out the instances' own wire on the nets that join them. The flat pair inside
