@@ -18,7 +18,9 @@ The chip replaces the GDS, the netlist, the SPEF, the Liberty set, the SDC and t
 ``build/handoff/glendive_KIT_eco/``. The LEF, and with it the floorplan, stays: the ECO keeps the ports, pin shapes,
 pin order and outline of release 1.1 and moves no release 1.1 cell, as the sign-off's ``[frozen]`` check compares.
 The IHP LEF of release 1.2 is byte for byte that of release 1.1, antenna figures included. The new registers are
-scan flops in the compute chains (see *Test*), so the chain map and the tester's patterns change.
+scan flops in the compute chains (see *Test*), so the chain map and the tester's patterns change. In the last ECO
+placement runs (run record, *First ECO runs*), ASAP7's chain 5 grew from 768 to 784 flops and chain 2 from 768 to
+769, which turns its ``scan_out`` inversion over, and IHP's chain 4 grew from 593 to 608 and chain 5 to 594.
 
 Hand-off package
 ----------------
