@@ -217,7 +217,7 @@ $(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.s
 else
 
 # Functional ECO on release 1.1's final database, which the base level's own make builds
-BASE_FILES := $(addprefix $(BASE_DIR)/,final.odb final.v scan_chains.txt)
+BASE_FILES := $(addprefix $(BASE_DIR)/,final.odb final.v scan_chains.txt reports/eco_drc.rpt)
 BASE_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DESIGN_DIR)/$(KIT).json)
 BASE_NETLIST := $(BASE_DIR)/final.v
@@ -243,7 +243,7 @@ ECO_ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS ROUTE_THREADS 
 $(eval $(call stage,eco_extract,flow/eco_extract.tcl,$(BUILD_DIR)/synth.v $(BUILD_DIR)/eco_changed.txt $(BASE_DIR)/final.v,eco_cones.txt))
 $(eval $(call stage,eco_patch,flow/eco_patch.tcl,$(BUILD_DIR)/eco_cones.txt $(BASE_DIR)/final.odb,eco_patch.odb))
 $(eval $(call stage,eco_place,flow/eco_place.tcl,$(BUILD_DIR)/eco_patch.odb $(BASE_DIR)/scan_chains.txt flow/repair_setup.tcl $(TIMING),eco_place.odb))
-$(eval $(call stage,eco_route,flow/eco_route.tcl,$(BUILD_DIR)/eco_place.odb flow/antenna_rounds.tcl $(TIMING),eco.odb))
+$(eval $(call stage,eco_route,flow/eco_route.tcl,$(BUILD_DIR)/eco_place.odb $(BASE_DIR)/reports/eco_drc.rpt flow/antenna_rounds.tcl $(TIMING),eco.odb))
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/eco_place.odb
 endif
 $(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))

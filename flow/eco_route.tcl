@@ -10,6 +10,22 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# Release 1.1's closure ECO left the clock nets with a non-default rule in one corner of the ASAP7 level too close to
+# the rails, after its route rerouted them beside its buffers. The clock nets with a rule that its route report
+# names lose their wires here, so that this route lays them again with their rule. IHP's report names none.
+set handle [open $::env(BASE_DIR)/reports/eco_drc.rpt]
+set report [read $handle]
+close $handle
+set relaid 0
+foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr relaid
+  }
+}
+puts "eco route: $relaid clock nets with a rule named in release 1.1's route report lost their wires"
+
 # Nets without wires (the patch's own, and those whose pins the patch or the placement step changed) are made
 # again inside an incremental global route, since it routes only the nets that are made while it is open. Left as
 # they are, the new nets would have no guides and the changed ones the guides of their old pins.

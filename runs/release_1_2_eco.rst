@@ -68,8 +68,10 @@ database, which is release 1.1's.
        cells marked do-not-touch. Nets whose pins changed lose their wires, and the incremental global route routes
        them
    * - ``flow/eco_route.tcl``
-     - filler, detailed route of the nets without wires (with the DRT-1231 retry of release 1.1's closure ECO),
-       antenna rounds
+     - the clock nets with a rule that release 1.1's closure ECO left too close to the rails lose their wires (see
+       below), every net without wires is made again inside an incremental global route so that it gets guides for
+       its pins, then filler, the detailed route (with the DRT-1231 retry of release 1.1's closure ECO) and antenna
+       rounds
    * - ``flow/final.tcl`` and the views
      - as for release 1.1: final database, DEF, netlists, GDS, then LEF, Liberty, SPEF and SDC, each corner and mode
        in a session of its own, and the hand-off package ``build/handoff/glendive_KIT_eco/``
@@ -202,8 +204,9 @@ ECO changed, and one more, below), and the detailed router ran on the block (5 t
 violations, had 1 left (metal spacing on M4) after its second pass and none after its third. No cell moved. So
 clearing them takes one detailed route of the block with the wires of the clock nets with a rule in that corner
 taken off first, about 25 minutes here. The trial's layout went through no sign-off, so its timing with the trunks
-routed again is not known. The ASAP7 ECO's route has not ended yet, so that step is not yet in it, and whether the
-ECO adds violations of its own is not known.
+routed again is not known. The ECO's routing step now does the same before its route: the clock nets with a rule
+that the closure ECO's route report names lose their wires (49 on ASAP7, none on IHP). That step has not run through
+a whole ECO route yet, and whether the ECO adds violations of its own is not known.
 
 That trial's first attempt stopped at the router's pin access with DRT-1231 on
 ``u_bank0/g_group[1].shadow[0][36]``'s scan input, the same pin on which both ASAP7 ECO routes stopped. The stop

@@ -137,8 +137,8 @@ Open:
   but the route then ends with 204 spacing violations between clock nets with a non-default rule and the rails,
   which the sign-off router check (held to the LEF's spacing) and the DRC deck pass. They come from that route
   rerouting clock trunks in the south-west corner beside its buffers, and a trial outside the flow cleared them by
-  routing the 49 clock nets with a rule there again, moving no cell (`runs/release_1_2_eco.rst`). Neither release
-  carries that fix yet.
+  routing the 49 clock nets with a rule there again, moving no cell (`runs/release_1_2_eco.rst`). The release 1.2
+  ECO's routing step now takes those nets' wires off before its route, but no ECO route has run with it yet.
 * The flow stacks the root gates beside the clock pin before the tree is built, but in the built tree each stands
   near its registers. The idle figures are measured on that tree.
 * `make check-stack` leaves out the instances' own wire on the nets that join them. The flat pair inside
