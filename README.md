@@ -25,8 +25,12 @@ database of each product, and `signoff/glendive_KIT_eco.toml` signs the result o
 off these ECO levels, after building release 1.1's databases; `make signoff-base` signs off release 1.1's own
 layouts. Release 1.1's databases still come out as before: a fresh clone of 4c046b1 rebuilt all 11 IHP stage
 databases byte for byte those of the release 1.1 run, and every ASAP7 base stage has the same scripts and settings
-as that run (the ASAP7 rebuild was not run). Release 1.2 is not released yet: no clean-checkout
-run of it has been made, and the ECO levels have not reached SIGNOFF PASS (see *What is closed and what is open*).
+as that run (the ASAP7 rebuild was not run). Release 1.2 is not released yet: no ECO layout is routed clean, because
+copying the changed cones whole rebuilds the register file's read multiplexer and sends 3,146 nets (IHP) and 7,984
+(ASAP7) across the die again through release 1.1's routing, so no ECO level has reached SIGNOFF PASS and no
+clean-checkout run of release 1.2 has been made (see *What is closed and what is open*). Release 1.1 is rebuilt from
+its own commit c219c6c with `make signoff RELEASE=1`, or from later commits with `make signoff-base RELEASE=1`,
+which runs the same configurations, and release 1.0 from e1b77c1.
 
 ## Release 1.1
 
