@@ -550,7 +550,7 @@ later run with it.
      -
      -
      - 3,438 (global route of the same nets)
-     - 14,314 after five passes
+     - 13,393 after six passes
      -
      - ``release_1_2_eco.rst``
 

@@ -161,7 +161,7 @@ The ECO stages were developed on the development build, each run taken as far as
    makes every net without wires again, so that those nets get guides for their new pins.
 #. With every net without wires made again, the IHP global route of the 3,146 nets overflowed (a full global route
    of the same nets read 3,438 overflows, most on Metal3 between x = 200 and 500 um and y = 0 and 400 um, where the
-   new cells stand), and the detailed route started at 36,141 violations and stood at 14,314 after five passes. A
+   new cells stand), and the detailed route started at 36,141 violations and stood at 13,393 after six passes. A
    routability-driven placement of the new cells diverged (GPL-0305, with 373% of inflation). That route was left
    to run as the session ended (see *State* below).
 
@@ -227,8 +227,8 @@ checkout. The ASAP7 level was not rebuilt in this session.
 State at the end of this session
 --------------------------------
 
-Neither ECO level has a routed layout. The IHP route of run 5 stood at 14,314 violations after five passes
-(36,141, 23,128, 20,342 and 15,763 before) and was still running when the session ended, and the ASAP7 route was
+Neither ECO level has a routed layout. The IHP route of run 5 stood at 13,393 violations after six passes
+(36,141, 23,128, 20,342, 15,763 and 14,314 before) and was still running when the session ended, and the ASAP7 route was
 stopped at 17,179 violations after two passes, before the change of run 5. The design cause
 is the size of the patch: cones copied whole from the resynthesized netlist rebuild the read multiplexer, so 3,146
 (IHP) and 7,984 (ASAP7) nets cross the die again through routing that release 1.1 had already filled. The next
