@@ -11,17 +11,6 @@ STAGES := synth floorplan place cts grt route eco final views handoff image ci-f
 .PHONY: all $(STAGES) FORCE
 FORCE:
 
-# Functional ECO sources: a copy of rtl/ and tb/ in the build folder with the patches of eco/ applied
-ECO_SRC := build/eco/src
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(shell find rtl tb -type f) $(wildcard eco/*.patch)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(wildcard eco/*.patch); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
 all: place
 
 ifneq ($(words $(KIT)),1)
@@ -33,38 +22,26 @@ $(STAGES):
 $(foreach stage,$(STAGES),$(addprefix $(stage)/,$(KITS))):
 	$(MAKE) --no-print-directory KIT=$(notdir $@) $(patsubst %/,%,$(dir $@))
 
-# Whole sign-off of both products, the idle power of each and the own checks, with the release bars when RELEASE is
-# set. A product is release 1.1's layout with the functional ECO of release 1.2 on it. Each level starts once its
-# own hand-off package is built, and a miss on one level still lets the other run to its end. signoff-base signs
-# off release 1.1's layouts in the same way.
-.PHONY: signoff signoff-base $(addprefix signoff-,$(KITS)) $(addprefix signoff-eco-,$(KITS))
+# Whole sign-off of both levels, the idle power of each and the own checks, with the release bars when RELEASE is
+# set. Each level starts once its own hand-off package is built, and a miss on one level still lets the other run
+# to its end.
+.PHONY: signoff $(addprefix signoff-,$(KITS))
 signoff:
-	$(MAKE) --no-print-directory -k $(addprefix signoff-eco-,$(KIT))
-
-signoff-base:
 	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(KIT))
 
 # The idle run judges its goals, with the ratio against the whole run's workload power added by
 # scripts/idle_ratio_config. The locked goals need the bench, placement and slack figures as well.
 IDLE_RATIO_MAX_asap7 := 11.06
 IDLE_RATIO_MAX_ihp := 12.0
-define level_signoff
-	status=0; \
-	signoff run signoff/$(1).toml $(if $(RELEASE),--release) --out build/signoff/$(1) || status=1; \
-	scripts/idle_ratio_config $(1) build/signoff/$(1)/report.json $(IDLE_RATIO_MAX_$(2)) \
-	  > build/signoff/$(1)_idle_ratio.toml || status=1; \
-	signoff run build/signoff/$(1)_idle_ratio.toml --only bench,placement,slack,power,goals \
-	  --out build/signoff/$(1)_idle || status=1; \
-	$(MAKE) --no-print-directory KIT=$(2) $(3) own-checks || status=1; \
-	exit $$$$status
-endef
-
 $(addprefix signoff-,$(KITS)): signoff-%: handoff/%
-	$(call level_signoff,glendive_$*,$*)
-
-$(addprefix signoff-eco-,$(KITS)): signoff-eco-%:
-	$(MAKE) --no-print-directory ECO=1 KIT=$* handoff
-	$(call level_signoff,glendive_$*_eco,$*,ECO=1)
+	status=0; \
+	signoff run signoff/glendive_$*.toml $(if $(RELEASE),--release) --out build/signoff/glendive_$* || status=1; \
+	scripts/idle_ratio_config $* build/signoff/glendive_$*/report.json $(IDLE_RATIO_MAX_$*) \
+	  > build/signoff/glendive_$*_idle_ratio.toml || status=1; \
+	signoff run build/signoff/glendive_$*_idle_ratio.toml --only bench,placement,slack,power,goals \
+	  --out build/signoff/glendive_$*_idle || status=1; \
+	$(MAKE) --no-print-directory KIT=$* own-checks || status=1; \
+	exit $$status
 
 # The test command: function checks while both levels are placed, then the early sign-off and the floorplan check
 .PHONY: ci
@@ -74,10 +51,6 @@ ci:
 	status=0; \
 	for kit in $(KITS); do \
 	  signoff run signoff/glendive_$$kit.toml --only lock,design,bench,coverage,mutants --out build/ci/$$kit || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco-src || status=1; \
-	for kit in $(KITS); do \
-	  signoff run signoff/glendive_$${kit}_eco.toml --only lock,design,bench --out build/ci/$${kit}_eco || status=1; \
 	done; \
 	wait $$flow || { tail -40 build/ci/flow.log; status=1; }; \
 	exit $$status
@@ -90,16 +63,7 @@ else
 
 include flow/$(KIT)/config.mk
 
-# ECO=1 builds the functional ECO's level: the patched sources, synthesized again, patched into release 1.1's layout
-ifdef ECO
-include flow/$(KIT)/eco.mk
-BUILD_DIR ?= build/$(KIT)_eco
-DESIGN_JSON ?= $(DESIGN_DIR)/$(KIT)_eco.json
-BASE_DIR ?= build/$(KIT)
-else
 BUILD_DIR ?= build/$(KIT)
-DESIGN_JSON ?= $(DESIGN_DIR)/$(KIT).json
-endif
 LOG_DIR := $(BUILD_DIR)/logs
 ORFS_HOME := $(CURDIR)/$(BUILD_DIR)/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -108,9 +72,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(DESIGN_JSON))
+	$(DESIGN_DIR)/$(KIT).json)
 ifeq ($(RTL_FILES),)
-$(error no RTL files read from $(DESIGN_JSON))
+$(error no RTL files read from $(DESIGN_DIR)/$(KIT).json)
 endif
 
 # Flow constraints and the files they read
@@ -145,7 +109,7 @@ $(BUILD_DIR)/kit_typ.libs: flow/$(KIT)/config.mk
 SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS \
 	SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ABC_CLOCK_PERIOD_IN_PS LIB_FILES SYNTH_DONT_USE
 
-$(BUILD_DIR)/synth.stamp: FORCE $(if $(ECO),$(ECO_SRC)/applied)
+$(BUILD_DIR)/synth.stamp: FORCE
 	@sh flow/stamp.sh $@ $(RTL_FILES) $(foreach name,$(SYNTH_SETTINGS),"$(name)=$($(name))")
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
@@ -202,7 +166,6 @@ endef
 
 TIMING := flow/sdc.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES)
 
-ifndef ECO
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD_DIR)/synth.v,2_floorplan.odb))
 $(eval $(call stage,pins,flow/pins.tcl,$(BUILD_DIR)/2_floorplan.odb,3_pins.odb))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(BUILD_DIR)/3_pins.odb,4_scan.odb))
@@ -214,38 +177,6 @@ $(eval $(call stage,grt,flow/grt.tcl,$(BUILD_DIR)/cts.odb flow/repair_setup.tcl 
 $(eval $(call stage,route,flow/route.tcl,$(BUILD_DIR)/grt.odb flow/antenna_rounds.tcl $(TIMING),route.odb))
 $(eval $(call stage,extract,flow/extract.tcl,$(BUILD_DIR)/route.odb,route.spef))
 $(eval $(call stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/reset_delay.tcl flow/eco_size.tcl flow/antenna_rounds.tcl $(TIMING),eco.odb))
-else
-
-# Functional ECO on release 1.1's final database, which the base level's own make builds
-BASE_FILES := $(addprefix $(BASE_DIR)/,final.odb final.v scan_chains.txt reports/eco_drc.rpt)
-BASE_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(DESIGN_DIR)/$(KIT).json)
-BASE_NETLIST := $(BASE_DIR)/final.v
-export BASE_DIR BASE_RTL_FILES RTL_FILES BASE_NETLIST
-$(BASE_FILES) &: FORCE
-	$(MAKE) --no-print-directory KIT=$(KIT) ECO= BUILD_DIR=$(BASE_DIR) DESIGN_JSON=$(DESIGN_DIR)/$(KIT).json \
-	  $(BASE_DIR)/final.odb
-
-# Registers and gates whose cones the patch changes, from the two RTL versions
-$(BUILD_DIR)/eco_cones.stamp: FORCE $(ECO_SRC)/applied
-	@sh flow/stamp.sh $@ flow/eco_cones.tcl $(BUILD_DIR)/kit.mk $(BASE_RTL_FILES) $(RTL_FILES)
-
-$(BUILD_DIR)/eco_changed.txt: $(BUILD_DIR)/eco_cones.stamp
-	@mkdir -p $(LOG_DIR)
-	yosys -c flow/eco_cones.tcl > $(LOG_DIR)/eco_cones.log 2>&1 || { tail -20 $(LOG_DIR)/eco_cones.log; exit 1; }
-	grep '^eco_cones' $(LOG_DIR)/eco_cones.log
-
-ECO_EXTRACT_SETTINGS := CLOCK_GATE_PATTERN
-ECO_PATCH_SETTINGS := SCAN_TWINS
-ECO_PLACE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS CLOCK_GATE_PATTERN CLOCK_RC_LAYER SCAN_ENABLE_PIN SCAN_IN_PIN PLACE_DENSITY \
-	SCAN_OUT_PIN REPAIR_DONT_USE ESTIMATE_CAP_SCALE ESTIMATE_VIA_RESISTANCE SETUP_MARGIN HOLD_MARGIN ECO_LEAF_FANOUT
-ECO_ROUTE_SETTINGS := CLOCK_LAYERS SIGNAL_LAYERS ROUTE_FILL_CELLS ROUTE_THREADS ROUTE_ADJUSTMENTS
-$(eval $(call stage,eco_extract,flow/eco_extract.tcl,$(BUILD_DIR)/synth.v $(BUILD_DIR)/eco_changed.txt $(BASE_DIR)/final.v,eco_cones.txt))
-$(eval $(call stage,eco_patch,flow/eco_patch.tcl,$(BUILD_DIR)/eco_cones.txt $(BASE_DIR)/final.odb,eco_patch.odb))
-$(eval $(call stage,eco_place,flow/eco_place.tcl,$(BUILD_DIR)/eco_patch.odb $(BASE_DIR)/scan_chains.txt flow/repair_setup.tcl $(TIMING),eco_place.odb))
-$(eval $(call stage,eco_route,flow/eco_route.tcl,$(BUILD_DIR)/eco_place.odb $(BASE_DIR)/reports/eco_drc.rpt flow/antenna_rounds.tcl $(TIMING),eco.odb))
-$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/eco_place.odb
-endif
 $(eval $(call stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,final.odb))
 
 floorplan: $(BUILD_DIR)/5_grid.odb
@@ -300,7 +231,7 @@ $(VIEWS)/glendive.lef: $(BUILD_DIR)/final.gds $(BUILD_DIR)/kit_typ.libs flow/vie
 	mv $(VIEWS)/glendive.lef.new $@
 
 # Hand-off package of one product: the views in one folder, with the commit that built them
-HANDOFF := build/handoff/glendive_$(KIT)$(if $(ECO),_eco)
+HANDOFF := build/handoff/glendive_$(KIT)
 HANDOFF_FILES := glendive.gds glendive.lef glendive.v glendive_func.sdc glendive_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),glendive_$(corner).spef glendive_$(corner).lib glendive_$(corner)_early.lib \
 	  glendive_$(corner)_shift.lib glendive_$(corner)_shift_early.lib)
@@ -329,13 +260,13 @@ check-scan:
 check-power:
 	scripts/check_power_ratio $(KIT) $(LAYOUT) $(if $(SPEF),--spef $(subst %,typ,$(SPEF)))
 check-reset:
-	scripts/reset_4state $(KIT)$(if $(ECO),_eco)
+	scripts/reset_4state $(KIT)
 # Idle power in three cases beside the sign-off's idle run, against the same workload and bound: hclk stopped;
 # ACT_EN high with a frame strobe every 64 cycles (the closest spacing that the specification allows); and the last
 # instance of a full column (eight on ASAP7, two on IHP), whose chain inputs carry the reports of those above it,
-# with strobes as close as those reports allow. Not part of own-checks; the figures go to the run records and the
+# with strobes 64 cycles apart. Not part of own-checks; the figures go to the run records and the
 # integration notes.
-POWER_CASES_asap7 := hclk_stop=1 act_frame_cycles=64 act_frame_cycles=128,upstream_reports=7
+POWER_CASES_asap7 := hclk_stop=1 act_frame_cycles=64 act_frame_cycles=64,upstream_reports=7
 POWER_CASES_ihp := hclk_stop=1 act_frame_cycles=64 act_frame_cycles=64,upstream_reports=1
 .PHONY: power-cases
 power-cases:
@@ -394,10 +325,9 @@ check-liberty-use: $(BUILD_DIR)/kit_typ.libs
 	  done; \
 	done; \
 	exit $$status
-# The floorplan targets are judged where CI judges them, on the globally placed database, and for the ECO's level
-# on its final layout
+# The floorplan targets are judged where CI judges them, on the globally placed database
 check-floorplan:
-	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/$(if $(ECO),final,6_global_place).odb openroad -no_init -exit scripts/check_floorplan.tcl
+	KIT=$(KIT) LAYOUT=$(BUILD_DIR)/6_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 own-checks:
 	status=0; \
 	for check in check-clock check-vt check-scan check-power check-reset check-floorplan check-liberty check-stack \
@@ -406,14 +336,7 @@ own-checks:
 	done; \
 	exit $$status
 
-# Layout pictures for the run records, placed and final, and for the ECO its placement with the new cells marked
-ifdef ECO
-image: runs/glendive_$(KIT)_eco_placed.png
-
-runs/glendive_$(KIT)_eco_placed.png: $(BUILD_DIR)/eco_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=eco_place IMAGE_MARKED="eco_cell_* u_frame/frame_count*" \
-	  $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 < /dev/null
-else
+# Layout pictures for the run records, placed and final
 image: runs/glendive_$(KIT)_placed.png runs/glendive_$(KIT)_final.png
 
 runs/glendive_$(KIT)_placed.png: $(BUILD_DIR)/place.odb flow/image.tcl
@@ -421,6 +344,5 @@ runs/glendive_$(KIT)_placed.png: $(BUILD_DIR)/place.odb flow/image.tcl
 
 runs/glendive_$(KIT)_final.png: $(BUILD_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=final $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1 < /dev/null
-endif
 
 endif

@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
 was shown with a failing case, and the plan was fixed. A second reading of the plan raised the cases in the second
 table, and the change that followed (the staged bank) was reviewed again, with the results in the third table. The
 root gates added for idle power after release 1.0 were reviewed in the same way (fourth table), and so was the frame
-count of release 1.2 (fifth table). The last column names the test or run that covers each fault. Where a run has
-not been made yet, the column says so.
+count ECO (fifth table), which was deferred and is not part of the design. The wider report chain and the activation
+queue of release 1.2 were reviewed last (sixth table). The last column names the test or run that covers each fault.
+Where a run has not been made yet, the column says so.
 
 First review
 ------------
@@ -330,13 +331,14 @@ named ended with BENCH FAIL on the ASAP7 build.
 Review of the frame count
 -------------------------
 
-The frame count (``FRAME_COUNT``, release 1.2) was reviewed before the ECO patch was applied to a layout, by a
+The frame count (``FRAME_COUNT``) was reviewed before the ECO patch was applied to a layout, by a
 reviewer who had only the requirements, the specification and the change (the RTL patch and the new text of the
 specification and *Glendive interface*). The reviewer worked each case through the patched RTL in a simulation of
 its own. Row 43 is the one fault that changes the design's implementation, and rows 40, 42, 46, 52 and 53 changed the
 documents. In the table a strobe is sampled at edge ``s``, and ``f`` and ``r`` are the reset edges of the
-specification. The frame count checks named here run at the end of the bench's ``counters`` run and alone as
-``+test=frame_count``, and the bad inputs are the patches in ``tests/cases/bad/eco/``.
+specification. The frame count checks named here were in the ECO's bench patch (``eco/tb.patch``), at the end of the
+``counters`` run and alone as ``+test=frame_count``, and the bad inputs are the patches in ``tests/cases/bad/eco/``.
+The ECO was deferred, so none of these rows is part of the design or of its bench.
 
 .. list-table::
    :header-rows: 1

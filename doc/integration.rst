@@ -6,22 +6,6 @@ the constraints. This note says what the chip must provide around it. The figure
 release 1.1, which ``make signoff RELEASE=1`` rebuilt from a clean checkout of c219c6c (run record *Release 1.1
 from a clean checkout*). Release 1.1 adds two root clock gates to release 1.0 and changes nothing at the ports.
 
-Release 1.2
------------
-
-Release 1.2 adds the read-only register ``FRAME_COUNT`` at 0x028 (*Glendive interface*, *Frame count*) by a
-functional ECO on each product's release 1.1 layout (run record *Release 1.2: the frame count ECO*). Firmware that
-watches a standby instance reads it and compares it with its own count of frames. In release 1.1 the address
-answers ERROR.
-
-The chip replaces the GDS, the netlist, the SPEF, the Liberty set, the SDC and the chain map with those of
-``build/handoff/glendive_KIT_eco/``. The LEF, and with it the floorplan, stays: the ECO keeps the ports, pin shapes,
-pin order and outline of release 1.1 and moves no release 1.1 cell, as the sign-off's ``[frozen]`` check compares.
-The IHP LEF of release 1.2 is byte for byte that of release 1.1, antenna figures included. The new registers are
-scan flops in the compute chains (see *Test*), so the chain map and the tester's patterns change. In the last ECO
-placement runs (run record, *First ECO runs*), ASAP7's chain 5 grew from 768 to 784 flops and chain 2 from 768 to
-769, which turns its ``scan_out`` inversion over, and IHP's chain 4 grew from 593 to 608 and chain 5 to 594.
-
 Hand-off package
 ----------------
 
@@ -112,9 +96,9 @@ Stacking
 
 Instances stack in a column, eight high on ASAP7 and two high on IHP. The north and south chain pins share their x
 offsets, so an instance placed directly below another abuts it pin to pin and the chain needs no routing at the
-chip level. The 23 chain pins of each edge are centred at 0.8 of the die's width, at a pitch of 0.432 um on ASAP7
-and 4.8 um on average on IHP (4.62 and 5.04 um in turn). The head's ``frm_in`` and ``rpt_in_*`` are tied to 0, and
-the last instance's ``frm_out`` and ``rpt_out_*`` go to the chip's report collector.
+chip level. The 39 chain pins of each edge are centred at 0.8 of the die's width, at a pitch of 0.432 um on ASAP7
+and 4.8 um on average on IHP (steps of 4.62 and 5.04 um on the Metal2 tracks). The head's ``frm_in`` and
+``rpt_in_*`` are tied to 0, and the last instance's ``frm_out`` and ``rpt_out_*`` go to the chip's report collector.
 
 Each instance of a column must be programmed with its own ``CHAIN_POS`` and with ``ACT_DELAY`` equal to
 ``N - 1 - k`` for instance ``k`` of ``N`` (the head is instance 0). ``frm_out`` is ``frm_in`` registered once, so
@@ -145,14 +129,23 @@ that. With ``f`` the edge at which the head samples the strobe:
 
 ``CHAIN_POS`` only has to differ between the instances of a column (it has 4 bits), and the position in the column
 is the plain choice. Both registers and ``CTRL.ACT_EN`` reset to 0, so they are written after every compute reset,
-before the first strobe. Each instance still moves its activation past the edges ``k + 2`` to ``k + 4`` of its own
+before the first strobe, and ``ACT_DELAY`` is then left alone while strobes arrive. A change between strobes moves
+one activation and can bring two activations closer than a report needs, which drops a report and sets
+``RPT_OVERRUN``. Each instance still moves its activation past the edges ``k + 2`` to ``k + 4`` of its own
 accepted symbols (*Glendive specification*, Activation), so the instances activate on the same edge when they
 accept their symbols on the same edges.
 
-The collector sorts report words by ``rpt_out_pos``. A report is thirteen words, starting with the word that has
-``rpt_out_first`` high, and its tag names the activation at which the far-end precoder must apply its taps.
+With the programming above, a full column sends every report whole before the next activation at the closest
+strobe spacing (*Glendive specification*, Report chain). A report is seven 32-bit transfers:
 
-The chain's pass-through registers have no reset. A column keeps forwarding strobes and words while one of its
+* the tag in bits 15:0 and zero in bits 31:16, with ``rpt_out_first`` high
+* then ``P_1`` to ``P_6``, one tap a transfer, with I in bits 15:0 and Q in bits 31:16
+
+Reports of different instances interleave on the chain, so the collector sorts the transfers by ``rpt_out_pos``
+and starts a new report for a position at each transfer with ``rpt_out_first`` high. The tag names the activation
+at which the far-end precoder must apply the report's taps.
+
+The chain's pass-through registers have no reset. A column keeps forwarding strobes and transfers while one of its
 instances is held in reset, and that instance sends nothing of its own.
 
 Clocks
@@ -247,9 +240,11 @@ Resets
 ------
 
 ``rst_n`` may be asserted at any time, asynchronously, and must stay low for at least 16 ``clk`` periods and 6
-``hclk`` periods. ``hresetn`` is synchronous to ``hclk`` and must stay low for at least 4 ``hclk`` periods. After
-``rst_n`` rises, software polls ``BRIDGE.READY`` before it accesses compute registers. After reset the staged and
-active banks are zero, and the FFE uses coefficients loaded into the shadow bank from the second activation on.
+``hclk`` periods. While a transfer waits on the bridge, ``hclk`` must run for at least 6 rising edges of the low time,
+so that the reset ends the transfer. ``hresetn`` is synchronous to ``hclk`` and must stay low for at least 4 ``hclk``
+periods. After ``rst_n`` rises, software polls ``BRIDGE.READY`` before it accesses compute registers. After reset the
+staged and active banks are zero, and the FFE uses coefficients loaded into the shadow bank from the second
+activation on.
 
 .. list-table:: Minimum low time at the functional periods
    :header-rows: 1
@@ -271,7 +266,9 @@ Pins and layers
 ---------------
 
 The signal pins lie on the edges that *Glendive interface* gives for each port, on one layer per pair of edges.
-The layers below are read from the hand-off LEF.
+The layers below are read from the hand-off LEF. The report chain is 32 bits wide, so the LEF has 39 pins on each of
+the north and south edges, where the LEF of release 1.1 has 23. A chip floorplan made for release 1.1 must be
+changed to take the new pins.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +290,12 @@ The layers below are read from the hand-off LEF.
      - Metal3
    * - north
      - ``frm_in``, ``rpt_in_*``
-     - 23
+     - 39
      - M5
      - Metal2
    * - south
      - ``frm_out``, ``rpt_out_*``
-     - 23
+     - 39
      - M5
      - Metal2
 
@@ -403,8 +400,10 @@ With ``ACT_EN`` high, each strobe makes an activation and a report, so frame con
 strobe until the report has left; 64 cycles is the closest spacing of strobes that the specification allows, so
 longer frames draw less. The last instance of a column forwards the other instances' reports through its chain
 registers, which run on the free clock, and its own report waits for free slots, so its report gate stays open
-longer. A column of eight sends 104 words a frame, which do not fit 64 cycles, so the ASAP7 case has a strobe every
-128 cycles. The upstream words carry random data, which toggles more than the postcursor taps of a settled link.
+longer. A column of eight sends 56 transfers a frame, which fit 64 cycles, so ``make power-cases`` runs this case
+with a strobe every 64 cycles on both levels. The ASAP7 figure in the table was measured on the release 1.1 layout
+with a strobe every 128 cycles. The upstream transfers carry random data, which toggles more than the postcursor
+taps of a settled link.
 Glitch power is left out of every figure.
 
 Test

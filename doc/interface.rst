@@ -109,7 +109,7 @@ Every input drives a register close to its pin and every output comes straight f
      - ``clk``
      - frame strobe from the instance above
    * - north
-     - ``rpt_in_valid``, ``rpt_in_first``, ``rpt_in_pos[3:0]``, ``rpt_in_data[15:0]``
+     - ``rpt_in_valid``, ``rpt_in_first``, ``rpt_in_pos[3:0]``, ``rpt_in_data[31:0]``
      - in
      -
      - ``clk``
@@ -121,7 +121,7 @@ Every input drives a register close to its pin and every output comes straight f
      - ``clk``
      - frame strobe to the instance below
    * - south
-     - ``rpt_out_valid``, ``rpt_out_first``, ``rpt_out_pos[3:0]``, ``rpt_out_data[15:0]``
+     - ``rpt_out_valid``, ``rpt_out_first``, ``rpt_out_pos[3:0]``, ``rpt_out_data[31:0]``
      - out
      -
      - ``clk``
@@ -144,10 +144,16 @@ The slave decodes a 4 KB window. A transfer is taken when ``hsel``, ``hready`` a
 * A write to a read-only register is ignored and answered OKAY. A read-only compute register takes the bridge's
   wait states like any other compute register.
 * The fabric registers (``ID`` and ``BRIDGE``) answer with no wait state.
-* A compute register answers after wait states, at most 16 ``hclk`` cycles while both clocks run.
+* The two clocks may have any ratio from ``hclk`` 25 times slower than ``clk`` to ``hclk`` as fast as ``clk``. A
+  faster ``hclk`` is not supported, because a short ``hresetn`` pulse during a compute access can then let the
+  abandoned access's acknowledge end the next transfer.
+* A compute register answers after at most 16 ``hclk`` cycles of wait states while both clocks run.
 * An access to a compute register whose address phase finds ``BRIDGE.READY`` low gets an ERROR response and has no
   effect. This rule comes before the others, so a write to a read-only compute register then answers ERROR too.
-* An ERROR response takes two cycles, the first with ``hreadyout`` low, as AHB-Lite requires.
+* An ERROR response takes two cycles, the first with ``hreadyout`` low, as AHB-Lite requires. An access refused in
+  its address phase (size, alignment, unlisted address or ``READY`` low) gets no wait state before them.
+* Outside the wait states of a compute access and the two cycles of an ERROR response, ``hreadyout`` is high and
+  ``hresp`` is OKAY, whether or not the slave is selected.
 * ``hrdata`` holds the data of the last OKAY read, and zero after ``hresetn``.
 
 Register map
@@ -174,7 +180,8 @@ Signed fields read sign-extended to 32 bits.
      - ``BRIDGE``
      - fabric
      - RO
-     - bit 0 ``READY``: the compute domain is out of reset, as the fabric domain sees it
+     - bit 0 ``READY``: the compute domain is out of reset, as the fabric domain sees it. ``hresetn`` leaves
+       ``READY`` as it is.
    * - 0x010
      - ``CTRL``
      - compute
@@ -199,18 +206,12 @@ Signed fields read sign-extended to 32 bits.
      - ``CHAIN_POS``
      - compute
      - RW
-     - bits 3:0, chain position sent with this instance's report words
+     - bits 3:0, chain position sent with this instance's report transfers
    * - 0x024
      - ``REPORT_TAG``
      - compute
      - RO
      - bits 15:0, the tag held in the report register
-   * - 0x028
-     - ``FRAME_COUNT``
-     - compute
-     - RO
-     - bits 15:0, frame strobes sampled on ``frm_in`` since the compute reset, whatever ``ACT_EN`` is, wrapping from
-       65535 to 0
    * - 0x100 + 4w
      - ``SHADOW[w]``
      - compute
@@ -252,39 +253,21 @@ Fields not listed read as zero and ignore writes.
    * - ``RX_OVERRUN``, ``RPT_OVERRUN``
      - 0
      - set by the event, cleared by writing 1; writing 1 to ``RX_OVERRUN`` also clears ``RX_OVERRUNS``
+   * - ``ACT_PENDING``
+     - 0
+     - 1 while an activation is pending (see below)
    * - ``ACT_COUNT``, ``REPORT_TAG``, ``ACT_DELAY``, ``CHAIN_POS``
      - 0
      -
-   * - ``FRAME_COUNT``
-     - 0
-     - one count for each ``clk`` edge at which ``frm_in`` is sampled high (see below)
    * - every coefficient and ``REPORT[j]``
      - 0
      -
 
-Frame count
------------
-
-``FRAME_COUNT`` lets the host check that frame strobes still reach an instance while it idles with ``ACT_EN`` at 0,
-for example the standby modem of a protected pair. Firmware compares it with its own count of frames, modulo 65536.
-
-Each ``clk`` edge at which ``frm_in`` is sampled high counts one, which is the specification's frame strobe. The chip
-drives single-cycle strobes, so each frame counts one. A strobe held high for ``n`` cycles counts ``n``, which shows
-a stretched strobe to the host. The count does not depend on ``ACT_EN``, on a pending activation or on a report
-leaving, and it wraps from 65535 to 0 with no flag.
-
-A strobe sampled at edge ``s`` is counted at edge ``s + 1``. A read returns the count as it stands just before
-the read's sampling edge, which is the compute edge at which the register file loads its read data register (the
-third compute edge of the access, after the bridge's copy and the address decode). A read whose sampling edge is
-``s + 2`` or later returns the new count, and one whose sampling edge is ``s + 1`` or earlier returns the count
-before it.
-
-The compute reset clears the count. With ``f`` the first ``clk`` edge after ``rst_n`` falls and ``r`` the first edge
-at which ``rst_n`` is sampled high, as in the specification (*Resets*), the count is 0 from edge ``f + 1``. Strobes
-sampled at edge ``r + 2`` and later are counted, and those sampled at ``r + 1`` or earlier are not, so a strobe in the
-first cycle after ``rst_n`` rises is not counted. With ``test_mode`` high the synchronizer is bypassed and strobes
-from edge ``r`` on are counted. Reads answer ERROR until ``BRIDGE.READY`` is high again, which is after edge ``r + 2``.
-``hresetn`` alone leaves the count as it is.
+A read samples its compute register at the edge at which the register file loads its read data register. This is
+the third compute edge of the access, after the bridge's copy and the address decode, and the read returns the
+register as it stood just before that edge. ``ACT_PENDING`` is 1 for a read whose sampling edge lies from ``f + 1``
+to ``A`` for a strobe at ``f`` that made an activation pending, with ``A`` its activation edge. With two activations
+pending it therefore stays 1 from the first strobe's ``f + 1`` to the second activation.
 
 Where requests meet
 -------------------
@@ -305,26 +288,20 @@ Where requests meet
    * - clear of a sticky flag and its event at one edge
      - The event wins, and the flag stays set (``RX_OVERRUNS`` reads 1 after a clear that met an overrun).
    * - activation while a report is leaving
-     - The new report is dropped, ``RPT_OVERRUN`` is set, and the staging and the count go ahead.
+     - The new report is dropped, ``RPT_OVERRUN`` is set, the staged bank keeps its contents, and the count goes
+       ahead. A full column whose strobes keep the specification's spacing never gets there with a fixed
+       ``ACT_DELAY``, but a change of ``ACT_DELAY`` between strobes can.
    * - frame strobe while an activation is pending
-     - Ignored. The strobe is still forwarded and counted in ``FRAME_COUNT``.
-   * - read of ``FRAME_COUNT`` at the edge of a strobe
-     - A strobe sampled at edge ``s`` is in a read that samples at ``s + 2`` or later, and not in one that samples at
-       ``s + 1`` or earlier.
-   * - frame strobe while no host access is in progress
-     - Counted. The count runs on the frame control's clock, which opens at every strobe, not on the register file's
-       clock, which opens only for host accesses and overruns.
-   * - frame strobe in the first ``clk`` cycles after ``rst_n`` rises
-     - Counted only if sampled at edge ``r + 2`` or later, where ``r`` is the first edge that samples ``rst_n`` high
-       (from ``r`` on with ``test_mode`` high).
-   * - ``rst_n`` alone while strobes arrive
-     - ``FRAME_COUNT`` is 0 from edge ``f + 1`` and counts again from the strobes sampled at ``r + 2``. A read that
-       sampled before ``f + 1`` may still end OKAY with the count before the reset, as for any transfer waiting on the
-       bridge when ``rst_n`` falls. Later reads answer ERROR until ``READY`` is high.
-   * - write to ``ACT_DELAY`` while an activation is pending
-     - The pending activation keeps the delay sampled with its strobe.
+     - With one activation pending, the strobe makes a second one pending, which takes place after the first. With
+       two pending (neither has taken place at or before the strobe's edge), the strobe is ignored. It is forwarded in
+       either case.
+   * - write to ``ACT_DELAY`` while activations are pending or strobes arrive
+     - Each pending activation keeps the delay sampled with its own strobe, and strobes sampled after the commit edge
+       use the new value. The chip programs ``ACT_DELAY`` once for the instance's place in the column. A change
+       between strobes moves one activation and can bring two activations closer than a report needs, so a report
+       may be dropped.
    * - write to ``CHAIN_POS`` while a report is leaving
-     - Each word carries the position in force at the edge at which it is driven.
+     - Each transfer carries the position in force at the edge at which it is driven.
    * - read of a coefficient while the LMS updates it
      - Returns the value at the read's sampling edge, before or after the update.
    * - symbols offered less than four cycles apart
@@ -340,8 +317,11 @@ Where requests meet
        is at its reset value once the reset is over, whichever it was.
    * - transfer in flight when ``hresetn`` falls
      - The transfer is abandoned. A write that the compute side had already taken commits, and one that it had not is
-       lost. Which of the two happens is free.
+       lost. Which of the two happens is free. A write that commits does so within 8 ``clk`` cycles of the ``hclk``
+       edge that samples ``hresetn`` low, and before any transfer taken after it.
    * - transfer in the first ``hclk`` cycle after ``hresetn`` rises
      - Taken normally. A fabric register answers at once, and a compute register answers as usual if ``READY`` is high.
    * - ``rst_n`` and ``hresetn`` together
      - Each domain resets as it would alone. Compute accesses answer ERROR until ``READY`` is high again.
+   * - either clock stopped during a transfer
+     - The transfer waits and completes once both clocks run.

@@ -90,7 +90,7 @@ Idle power (check_power_ratio)
 
 The ratio compares the power of the macro sitting idle with that of the testbench's workload. Idle means both
 clocks running at their functional periods after reset and configuration, ``rx_valid`` low, LMS, the postcursor
-estimator and activation disabled, and no strobes or chain words. The idle stimulus is the wrapper
+estimator and activation disabled, and no strobes or chain transfers. The idle stimulus is the wrapper
 ``tests/power/power_idle.sv``. It resets both domains, waits for ``BRIDGE.READY``, writes ``CTRL`` with only
 ``QAM_M`` set, lets the pipeline drain for 200 cycles and then records 4,000 ``clk`` cycles. The workload is the
 testbench's own run (``+test=workload``) under ``tests/power/power_workload.sv``, which records from the first
@@ -127,8 +127,8 @@ and 13.39% on IHP (9.661 of 72.17 mW), and on those of release 1.1 (c219c6c) at 
 ``make power-cases`` runs the same check three times more with plusargs of the idle stimulus (``--idle-args``):
 ``+hclk_stop=1`` holds ``hclk`` low from the end of configuration; ``+act_frame_cycles=64`` sets ``ACT_EN`` and
 sends a frame strobe every 64 cycles of the window; and ``+upstream_reports=U`` with it makes the instance the last
-of a column of ``U + 1`` (``CHAIN_POS`` set to ``U``), with ``U`` reports of thirteen words on its chain inputs in
-each frame (7 on ASAP7 with a strobe every 128 cycles, 1 on IHP with one every 64). The stimulus stops when two
+of a column of ``U + 1`` (``CHAIN_POS`` set to ``U``), with ``U`` reports of seven transfers on its chain inputs in
+each frame (7 on ASAP7 and 1 on IHP, with a strobe every 64 cycles on both). The stimulus stops when two
 strobes are not the asked number of cycles apart, and prints the case and, with strobes, how many strobes it sent,
 how many of its own reports left on the chain ports and how many upstream reports it forwarded. The script fails
 when the case line is missing, when strobes sent no own report, or when upstream reports were asked for and none
@@ -267,7 +267,7 @@ A column joins each instance's ``frm_out`` and ``rpt_out_*`` to the ``frm_in`` a
 pin to pin. Each side is signed off against its own 35% of the period, and this check times the two sides
 together. For one view corner, ``sta`` reads the hand-off netlist twice, as ``u_north`` and ``u_south`` in a
 generated top, with the corner's SPEF on each copy (``read_spef -path``). Both clock pins hang on one top port, the
-test pins are held low, and the clocks get the specification's uncertainty and the 5% OCV derates. For each of the 23
+test pins are held low, and the clocks get the specification's uncertainty and the 5% OCV derates. For each of the 39
 chain bits the worst setup and hold paths through the lower instance's pin must run from a register of
 ``u_north`` to one of ``u_south`` and have no negative slack. The worst hold slack is then the skew by which the
 chip's tree may let the lower instance's clock lag, and the worst setup slack the skew by which it may lead.
@@ -276,7 +276,7 @@ uncertainty.
 
 In shift mode (``MODE=shift``) the top also joins each ``scan_out[i]`` of ``u_north`` to ``scan_in[i]`` of
 ``u_south``, the way a chip may stitch a column's chains. Both clocks run at the shift period with the shift-mode
-setup uncertainty, ``test_mode`` is held high, and the eight scan bits take the place of the 23 chain bits. The
+setup uncertainty, ``test_mode`` is held high, and the eight scan bits take the place of the 39 chain bits. The
 timer passes no clock edge through an ASAP7 clock gate whose ``SE`` is held at 1, which left chain 0 with no path
 at all on the first try, so the scan enable pins of the scan flops are held high instead of the ``scan_en`` port,
 and the clock gates' scan enable stays free. The
@@ -309,7 +309,7 @@ In the column, ``scripts/check_liberty_pair`` times the abutted pair of ``check_
 the view in place of the upper instance (``VIEW=north``) and with the view in place of the lower one
 (``VIEW=south``). The view is ``glendive_CORNER.lib`` in the functional mode and ``glendive_CORNER_shift.lib`` in
 shift mode, each read with its early twin for min timing. A copy of the netlist names its module
-``glendive_layout``, so that the view's cell ``glendive`` can sit beside it. For each of the 23 chain bits (the 8
+``glendive_layout``, so that the view's cell ``glendive`` can sit beside it. For each of the 39 chain bits (the 8
 scan bits in shift mode) the worst setup and hold slack through the lower instance's pin must agree with the flat
 pair's. With the view below, the path ends at the view's pin, and a bit that the view leaves untimed fails.
 

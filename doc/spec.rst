@@ -214,17 +214,21 @@ Three coefficient banks exist per branch. The LMS engine and the host write the 
 *staged* bank (12 bits) holds the coefficients that will be used from the next activation on, together with the
 postcursor taps that were reported with them. The FFE reads only the *active* bank (12 bits).
 
-A frame strobe is ``frm_in`` sampled high at an edge ``f``. When ``CTRL.ACT_EN`` is 1 at ``f`` and no activation is
-pending, the strobe makes an activation pending, due at edge ``f + 1 + d``, where ``d`` is the activation delay
-register (0 to 63) at ``f``. A strobe while an activation is pending, or with ``ACT_EN`` at 0, has no effect on this
-instance (it is still forwarded on ``frm_out``). A strobe sampled at the activation edge itself finds the activation still
-pending and is ignored. The chip drives the strobe as a single-cycle pulse, with strobes at least 64 cycles apart. A strobe
-held high for several cycles would activate again once the first activation is over.
+A frame strobe is ``frm_in`` sampled high at an edge ``f``. When ``CTRL.ACT_EN`` is 1 at ``f``, the strobe makes an
+activation pending, due at edge ``f + 1 + d``, where ``d`` is the activation delay register (0 to 63) at ``f``. Up to
+two activations can be pending. A strobe that finds two pending after edge ``f`` (neither has taken place at or before
+``f``), or that comes with ``ACT_EN`` at 0, has no effect on this instance (it is still forwarded on ``frm_out``).
+The chip drives the strobe as a single-cycle pulse, with strobes at least 64 cycles apart. A strobe can then arrive
+before the activation of the one before it, when ``d`` is near 63 and that activation waits for a symbol slot, which
+is why a second place is needed. A strobe held high counts as a strobe at each edge that samples it high.
 
-The activation takes place at edge ``A``, the first edge at or after the due edge that does not lie within
-``k + 2 .. k + 4`` for any accepted symbol's edge ``k``. Symbols accepted at edges up to ``A - 5`` use the old active
-bank and symbols accepted from edge ``A - 1`` on use the new one, so no symbol is computed with coefficients from both
-banks. At edge ``A``, with every right-hand side taken as it stood just before ``A``:
+Pending activations take place in the order of their strobes. An activation takes place at edge ``A``, the first edge
+at or after its due edge that is later than the edge of the activation before it and does not lie within
+``k + 2 .. k + 4`` for any accepted symbol's edge ``k``. Since accepted symbols are at least four cycles apart, an
+activation waits at most three edges for a symbol slot, and with strobes at least 64 cycles apart and a fixed ``d``
+two activations are at least 61 edges apart. Symbols accepted at edges up to ``A - 5`` use the old active bank and symbols accepted from edge ``A - 1`` on
+use the new one, so no symbol is computed with coefficients from both banks. At edge ``A``, with every right-hand
+side taken as it stood just before ``A``:
 
 #. the active bank is loaded from the staged bank
 #. the activation count increments (16 bits, wrapping) to its new value ``N``
@@ -251,12 +255,6 @@ Both ends must count the same activations. The count restarts at 0 after a compu
 2), and strobes ignored while ``ACT_EN`` is 0 do not count, so the chip tells the far end the count after either event. After reset the staged and active banks are zero, so a host that loads the shadow bank
 must see two activations before the FFE uses its coefficients.
 
-Every frame strobe also counts in the 16-bit frame count (``FRAME_COUNT``), whatever ``ACT_EN`` is and whether or not
-an activation is pending. A strobe sampled at edge ``s`` counts at edge ``s + 1``, and a strobe held high for ``n``
-cycles counts ``n``. The count restarts at 0 after a compute reset, counting strobes from edge ``r + 2`` on (see
-`Resets`_), and wraps from 65535 to 0. A standby instance idles with ``ACT_EN`` low, so its activation count stands
-still, and the frame count is what shows the host that strobes still reach it.
-
 Report chain
 ------------
 
@@ -264,20 +262,28 @@ Instances stack in a column. ``frm_out`` is ``frm_in`` registered once, so the i
 sees the strobe ``k`` cycles late, and the chip programs the activation delay of instance ``k`` of ``N`` to
 ``N - 1 - k`` to line them up. The chip ties the head's chain inputs to 0.
 
-The report chain carries 16-bit words, each with the chain position of the instance that sent it (``rpt_*_pos``,
-the chain position register of the sender) and a flag on the first word of a report (``rpt_*_first``).
+The report chain carries 32-bit transfers, each with the chain position of the instance that sent it (``rpt_*_pos``,
+the chain position register of the sender) and a flag on the first transfer of a report (``rpt_*_first``).
 
-* A word sampled on ``rpt_in_*`` with ``rpt_in_valid`` high at edge ``u`` is driven on ``rpt_out_*`` from edge
-  ``u + 1``, unchanged, so the next instance samples it at edge ``u + 2``. Every upstream word is forwarded in exactly
-  two cycles, never later, and none is dropped.
-* An own word may be driven at an edge ``t`` only when ``rpt_in_valid`` was sampled low at edge ``t - 1``, so that
-  the slot is free. Own words leave in order at the first such edges from ``A + 1`` on.
+* A transfer sampled on ``rpt_in_*`` with ``rpt_in_valid`` high at edge ``u`` is driven on ``rpt_out_*`` from edge
+  ``u + 1``, unchanged, so the next instance samples it at edge ``u + 2``. Every upstream transfer is forwarded in
+  exactly two cycles, never later, and none is dropped.
+* An own transfer may be driven at an edge ``t`` only when ``rpt_in_valid`` was sampled low at edge ``t - 1``, so
+  that the slot is free. Own transfers leave in order at the first such edges from ``A + 1`` on.
 * ``rpt_out_valid`` is low at every other edge.
 
-A report is thirteen words: the tag, then ``P_1`` I, ``P_1`` Q, ``P_2`` I, and so on to ``P_6`` Q. The tag word has
-``rpt_out_first`` high. Each report is sent once. A report is *leaving* from edge ``A`` until and including the edge
-at which its last word is driven, so an activation at that edge drops its report. Reports from different instances
-may interleave, and the chip sorts the words by position.
+A report is seven transfers. The first carries the tag in bits 15:0 and zero in bits 31:16, and has ``rpt_out_first``
+high. Then come ``P_1`` to ``P_6``, one tap a transfer, with I in bits 15:0 and Q in bits 31:16. Each report is sent
+once. A report is *leaving* from edge ``A`` until and including the edge at which its last transfer is driven, so an
+activation at that edge drops its report. Reports from different instances may interleave, and the chip sorts the
+transfers by position.
+
+The chain is sized for the full columns, eight instances on ASAP7 and two on IHP, at the closest strobe spacing. When
+every instance of an ``N``-high column activates at edge ``A``, each output of the chain is busy from ``A + 1`` on
+until the reports from above it and its own have passed, so instance ``k`` drives its last transfer by
+``A + 7(k + 1)``, and the last instance of the ASAP7 column by ``A + 56``. The next activation comes at ``A + 61`` at
+the earliest, so no report is dropped. Activations up to three edges apart, because the instances are offered symbols
+at different edges, move these edges by at most three.
 
 The strobe and chain pass-through registers have no reset, so a column keeps forwarding while one instance is held
 in reset. An instance in reset inserts nothing of its own, and a report that was leaving when the reset came is
@@ -363,9 +369,8 @@ the unit has drained.
      - postcursor estimator
      - the symbol's slicer error, or an accumulation in progress
    * - ``u_cg_report``
-     - frame control's report register, report tag, activation count, frame count and the state of the report
-       being sent
-     - a strobe seen, an activation pending, or a report leaving
+     - frame control's report register, report tag, activation count and the state of the report being sent
+     - a strobe seen with ``ACT_EN`` set, an activation pending, or a report leaving
    * - ``u_cg_regs``
      - the compute side of the register interface: the bridge's copy of the transfer and its read data, and the
        register file's address decode, ``CTRL``, ``ACT_DELAY``, ``CHAIN_POS``, the status flags, the overrun count
@@ -375,12 +380,11 @@ the unit has drained.
 
 Each gate also opens while its unit's reset distribution register is set, and while ``scan_en`` is high. A gate
 only saves power: every register behind it keeps its own load condition, and the enable is a superset of the cycles
-in which one of them can change. For the report gate these are a strobe seen (which the frame count takes, whatever
-``ACT_EN`` is), an activation (which needs a strobe seen with ``ACT_EN`` set or a pending activation) and the cycles
-in which a word of the report is sent. For the register gate
+in which one of them can change. For the report gate these are an activation (which needs a strobe seen with
+``ACT_EN`` set or a pending activation) and the cycles in which a transfer of the report is sent. For the register gate
 they are the three edges of a host access (copy, address decode, act with read data), the edge at which the bridge
 captures the read data, an input overrun and a report overrun (an activation while a report leaves). The activation
-count, the frame count and the report tag that the register file reads live behind the report gate, and the pending flag that it reads
+count and the report tag that the register file reads live behind the report gate, and the pending flag that it reads
 is ungated.
 
 Each enable is an OR of compute-domain registers through at most two gates, and no enable comes from a port. The
@@ -396,18 +400,17 @@ decides an activation in the cycle before its edge and drives these enables dire
 activation can come one edge after the strobe is sampled, which leaves no cycle for a registered copy of the enable.
 
 These stay on the ungated clock: the input stage and fold counter, the output registers, the strobe and chain
-pass-through registers, frame control's activation timing (the configuration seen at the strobe, the pending flag and
-the wait counter), the bridge's handshake state and its synchronizers, the reset synchronizer and the reset
+pass-through registers, frame control's activation timing (the configuration seen at the strobe, the pending flags and
+the wait counters), the bridge's handshake state and its synchronizers, the reset synchronizer and the reset
 distribution registers. The port registers hang on ungated leaves balanced with the gated ones, so that they arrive
-within their bound of the mean. The pass-through registers must forward every upstream word in exactly two cycles,
+within their bound of the mean. The pass-through registers must forward every upstream transfer in exactly two cycles,
 also while the instance is in reset, so no enable stands in their path. The input stage samples ``rx_valid`` every
 cycle, and gating its sample registers would need an enable from a port.
 
-An idle block (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer, no frame strobe) has every
-gate closed and clocks only the ungated registers above. This is the case that the testbench's idle run holds for 5,000 cycles and
-that the idle power figure measures. With ``ACT_EN`` low and strobes arriving, the report gate opens for one edge
-at each strobe, which the frame count takes. With ``ACT_EN`` high, it is open from each strobe until its report has
-left, at least 14 cycles a frame. Scan shift reaches every gated register, since
+An idle block (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer) has every gate closed and
+clocks only the ungated registers above. This is the case that the testbench's idle run holds for 5,000 cycles and
+that the idle power figure measures. With ``ACT_EN`` high and strobes arriving, the report gate is open from each
+strobe until its report has left, at least 8 cycles a frame. Scan shift reaches every gated register, since
 ``scan_en`` opens every gate, and a chain holds the registers of one gate subtree where the placement allows.
 
 Resets
@@ -422,7 +425,8 @@ Resets
      - behaviour
    * - ``rst_n``
      - compute
-     - 16 ``clk`` periods and 6 ``hclk`` periods, whichever is longer
+     - 16 ``clk`` periods and 6 ``hclk`` periods, whichever is longer, holding at least 6 rising ``hclk`` edges
+       while a transfer waits on the bridge
      - asserted asynchronously, released through a two-stage synchronizer and one distribution register
    * - ``hresetn``
      - fabric
@@ -434,13 +438,15 @@ compute domain is in reset at edges ``f + 1`` to ``r + 2`` and runs normally fro
 reset takes its reset value at edge ``f + 1``, so outputs hold their reset values from then on. When ``rst_n`` falls
 within the synchronizer's setup window before ``f``, all of this happens one edge later. A symbol sampled at
 edge ``f`` may be accepted but is lost with the rest of the pipeline. No symbol is accepted at ``f + 1 .. r + 2``, and
-a symbol offered at edge ``r + 3`` is accepted. Strobes and chain words are forwarded throughout. With ``test_mode``
+a symbol offered at edge ``r + 3`` is accepted. Strobes and chain transfers are forwarded throughout. With ``test_mode``
 high the synchronizer is bypassed and ``rst_n`` acts at the next edge, so the domain is in reset at edges ``f + 1`` to
 ``r`` and a symbol offered at edge ``r + 1`` is accepted.
 
 The minimum low time covers the synchronizer, the distribution register, the latch of every clock gate (which the
 reset opens) and the fabric side's two-flop view of the compute domain's ready flag, so that a transfer waiting on the
-bridge is always ended (see *Glendive interface*).
+bridge is always ended (see *Glendive interface*). That view moves only on ``hclk`` edges, which is why ``hclk`` must
+run during the reset while a transfer waits. With ``hclk`` stopped for the whole low time, the fabric side never sees
+the compute domain leave ready, and a waiting write would commit after the reset.
 
 ``hresetn`` sampled low at an ``hclk`` edge resets the fabric domain at that edge: ``hreadyout`` is high and ``hresp``
 is OKAY, and any transfer is abandoned. A transfer whose address phase is sampled at the first ``hclk`` edge at which
@@ -593,7 +599,7 @@ come to 11,572 um2 and 1,034,503 um2, so the bounds are 11,600 um2 and 1,035,000
    * - x 0.7 to 0.95, y 0.65 to 1 and 0 to 0.35
      - postcursor estimator and frame control, chain pins at x = 0.8 on north and south
 
-The chain pins follow the report. Frame control's own-word multiplexer joins the chain between the north and south
+The chain pins follow the report. Frame control's own-transfer multiplexer joins the chain between the north and south
 pins and reads the 192-bit report register, which the postcursor estimator loads with its taps. The estimator works
 from the slicer's error and decision, so it stays in the east quarter beside the slicer, and the register file, which
 also reads the report, lies west of it. The pins are therefore centred on 0.8 of the width, in the western half of

@@ -82,7 +82,7 @@ place_side east $output 0.70 0.30
 # which the postcursor estimator loads. The estimator works from the slicer near the east output, in the
 # east quarter (x 0.7 to 0.95), and the register file west of it reads the report too, so the pins take that
 # quarter's western half.
-set chain_in [concat frm_in rpt_in_valid rpt_in_first [bus rpt_in_pos 3] [bus rpt_in_data 15]]
+set chain_in [concat frm_in rpt_in_valid rpt_in_first [bus rpt_in_pos 3] [bus rpt_in_data 31]]
 set layer $::env(PIN_LAYER_NORTH_SOUTH)
 lassign [pin_length $layer] wire length
 set tracks [layer_tracks $layer x]

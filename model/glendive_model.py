@@ -14,7 +14,8 @@ ACTIVE = 0x300
 REPORT = 0x400
 
 LATENCY = 16
-REPORT_WORDS = 13
+REPORT_TRANSFERS = 7
+QUEUE_PLACES = 2
 
 
 # arithmetic of the specification
@@ -125,9 +126,9 @@ class Glendive:
         self.staged = [[(0, 0)] * taps for _ in range(2)]
         self.active = [[(0, 0)] * taps for _ in range(2)]
 
-        self.act_pending = 0
-        self.act_due = 0
+        self.queue = []
         self.activations = []
+        self.ignored_strobes = []
 
         self.samples = [[], []]
         self.accepted = []
@@ -139,7 +140,7 @@ class Glendive:
         self.decisions = [(0, 0)] * 6
         self.pc_ops = []
 
-        self.own_words = []
+        self.own_transfers = []
 
         self.sym_valid = 0
         self.sym = (0, 0, 0, 0)
@@ -153,11 +154,11 @@ class Glendive:
 
         # chain output, then the input register behind it
         forwarded = self.rpt_in
-        leaving = bool(self.own_words)
+        leaving = bool(self.own_transfers)
         if forwarded[0]:
             out = forwarded
-        elif self.own_words and not in_reset:
-            first, data = self.own_words.pop(0)
+        elif self.own_transfers and not in_reset:
+            first, data = self.own_transfers.pop(0)
             out = (1, first, self.chain_pos, data)
         else:
             out = (0, 0, 0, 0)
@@ -175,14 +176,16 @@ class Glendive:
             return
 
         # activation decision from the state before this edge
-        activate = (self.act_pending and edge >= self.act_due and
+        # Only the oldest pending activation can take place, so the next one comes an edge later at
+        # the earliest.
+        activate = (bool(self.queue) and edge >= self.queue[0]["due"] and
                     not any(edge - k in (2, 3, 4) for k in self.accepted[-3:]))
         if activate:
             shadow_before = [[tuple(c) for c in bank] for bank in self.shadow]
             staged_before = [list(bank) for bank in self.staged]
             taps_before = [(p[0] >> 8, p[1] >> 8) for p in self.accumulators]
 
-        strobe = frm_in and self.act_en and not self.act_pending
+        strobe = frm_in and self.act_en
         delay = self.act_delay
 
         last = self.accepted[-1] if self.accepted else None
@@ -226,20 +229,21 @@ class Glendive:
 
         # activation
         if activate:
+            taken = self.queue.pop(0)
             self.active = staged_before
             self.act_count = (self.act_count + 1) & 0xFFFF
-            self.act_pending = 0
             # a dropped report keeps the staged bank, so both ends stay paired
             if not leaving:
                 self.staged = [[(clamp_staged(c[0]), clamp_staged(c[1])) for c in bank]
                                for bank in shadow_before]
                 self.report_tag = (self.act_count + 1) & 0xFFFF
                 self.report = taps_before
-                words = [(1, self.report_tag)]
+                transfers = [(1, self.report_tag)]
                 for tap in taps_before:
-                    words += [(0, tap[0] & 0xFFFF), (0, tap[1] & 0xFFFF)]
-                self.own_words = words
-            self.activations.append((edge, self.act_count, not leaving, self.act_due))
+                    transfers.append((0, (tap[1] & 0xFFFF) << 16 | tap[0] & 0xFFFF))
+                self.own_transfers = transfers
+            # edge, count, report sent, due edge, strobe edge
+            self.activations.append((edge, self.act_count, not leaving, taken["due"], taken["strobe"]))
 
         # sticky flags, an event wins over a clear at the same edge
         if clear_rpt:
@@ -255,9 +259,11 @@ class Glendive:
             self.rx_overruns = min(self.rx_overruns + 1, 65535)
         self.overrun_seen = int(bool(overrun))
 
-        if strobe:
-            self.act_pending = 1
-            self.act_due = edge + 1 + delay
+        # a strobe finds the activations still pending after this edge
+        if strobe and len(self.queue) < QUEUE_PLACES:
+            self.queue.append({"strobe": edge, "due": edge + 1 + delay})
+        elif strobe:
+            self.ignored_strobes.append(edge)
 
         # input stage
         if accept:
@@ -373,6 +379,10 @@ class Glendive:
             raise KeyError("unmapped address 0x%03x" % address)
         return clear_rx, clear_rpt
 
+    @property
+    def act_pending(self):
+        return int(bool(self.queue))
+
     def read(self, address):
         if address == 0x000:
             return (ID_BASE << 8) | self.taps
@@ -418,5 +428,5 @@ class Glendive:
         return result
 
     def quiet(self):
-        return not (self.in_flight or self.lms_ops or self.pc_ops or self.own_words or
-                    self.act_pending)
+        return not (self.in_flight or self.lms_ops or self.pc_ops or self.own_transfers or
+                    self.queue)

@@ -398,15 +398,89 @@ class Activation(unittest.TestCase):
             else:
                 self.assertEqual(activation, due)
 
-    def test_strobe_at_activation_edge_is_ignored(self):
+    def test_strobe_at_activation_edge_is_taken(self):
         bench = self.bench
-        bench.strobe()
+        strobe = bench.strobe()
         bench.idle(3)
-        bench.strobe()
-        self.assertEqual(bench.model.act_count, 1)
-        self.assertEqual(bench.model.act_pending, 0)
+        second = bench.strobe()
+        self.assertEqual(bench.model.activations[0][0], second)
+        self.assertEqual(bench.model.read(STATUS) >> 2 & 1, 1)
         bench.idle(10)
-        self.assertEqual(bench.model.act_count, 1)
+        self.assertEqual(bench.model.act_count, 2)
+        self.assertEqual(bench.model.activations[1][0], strobe + 8)
+        # the second activation comes while the first report leaves
+        self.assertEqual(bench.model.read(STATUS) & 6, 2)
+
+    def test_two_places(self):
+        bench = self.bench
+        first = bench.strobe()
+        bench.edge()
+        bench.strobe()
+        self.assertEqual(len(bench.model.queue), 2)
+        bench.strobe()
+        bench.strobe()
+        bench.idle(10)
+        self.assertEqual(bench.model.ignored_strobes, [first + 3])
+        self.assertEqual([a[4] for a in bench.model.activations], [first, first + 2, first + 4])
+        self.assertEqual([a[0] for a in bench.model.activations], [first + 4, first + 6, first + 8])
+        self.assertEqual(bench.model.act_count, 3)
+
+    def test_order_and_one_an_edge(self):
+        bench = self.bench
+        first = bench.strobe()
+        # a symbol at first + 1 closes edges first + 3 to first + 5
+        bench.edge(frm_in=1, rx_valid=1)
+        bench.idle(10)
+        self.assertEqual([a[3] for a in bench.model.activations], [first + 4, first + 5])
+        self.assertEqual([a[0] for a in bench.model.activations], [first + 6, first + 7])
+
+    def test_each_keeps_its_delay(self):
+        bench = self.bench
+        first = bench.strobe()
+        bench.write(ACT_DELAY, 10)
+        bench.strobe()
+        bench.write(ACT_DELAY, 0)
+        bench.idle(20)
+        self.assertEqual([a[0] for a in bench.model.activations], [first + 4, first + 13])
+
+    def test_pending_flag(self):
+        bench = self.bench
+        flags = []
+        for index in range(10):
+            bench.edge(frm_in=int(index in (0, 2)))
+            flags.append(bench.model.read(STATUS) >> 2 & 1)
+        # strobes at edges 0 and 2 activate at 4 and 6
+        self.assertEqual(flags, [1, 1, 1, 1, 1, 1, 0, 0, 0, 0])
+
+    def test_top_delay_at_closest_spacing(self):
+        # every delay from 56 to 63 at spacings of 64 to 67, without symbols and with symbols every
+        # fourth edge at each phase
+        overlapped = 0
+        for delay in range(56, 64):
+            for spacing in range(64, 68):
+                for phase in (None, 0, 1, 2, 3):
+                    bench = Harness(taps=4)
+                    bench.write(ACT_DELAY, delay)
+                    bench.write(CTRL, ctrl(act=1))
+                    strobes = []
+                    for index in range(8 * spacing + delay + 8):
+                        frm_in = int(index % spacing == 1 and len(strobes) < 8)
+                        rx_valid = int(phase is not None and index % 4 == phase)
+                        bench.edge(frm_in=frm_in, rx_valid=rx_valid)
+                        if frm_in:
+                            strobes.append(bench.model.edge)
+                    activations = bench.model.activations
+                    where = (delay, spacing, phase)
+                    self.assertEqual([a[4] for a in activations], strobes, where)
+                    self.assertEqual(bench.model.read(STATUS), 8 << 16, where)
+                    for index, activation in enumerate(activations):
+                        self.assertLessEqual(activation[3], activation[0])
+                        self.assertLessEqual(activation[0], activation[3] + (0 if phase is None else 3))
+                        if index > 0:
+                            self.assertGreaterEqual(activation[0] - activations[index - 1][0], 61)
+                        if index + 1 < 8 and activation[0] > strobes[index + 1]:
+                            overlapped += 1
+        self.assertGreater(overlapped, 0)
 
     def test_delay_sampled_with_strobe(self):
         bench = self.bench
@@ -422,20 +496,22 @@ class Activation(unittest.TestCase):
         self.assertEqual(bench.model.activations[0][0], strobe + 4)
         self.assertEqual(bench.model.read(ACT_DELAY), 40)
 
-    def test_report_words_and_drop_at_last_word(self):
+    def test_report_transfers_and_drop_at_last_transfer(self):
         bench = self.bench
         bench.write(CHAIN_POS, 9)
         strobe = bench.strobe()
         activation = strobe + 4
         bench.idle(4)
-        words = []
-        while len(words) < 13:
+        transfers = []
+        while len(transfers) < 7:
             bench.edge()
             if bench.model.rpt_out[0]:
-                words.append((bench.model.edge,) + bench.model.rpt_out)
-        self.assertEqual(words[0], (activation + 1, 1, 1, 9, 2))
-        self.assertEqual(words[-1][0], activation + 13)
-        self.assertEqual([w[2] for w in words], [1] + [0] * 12)
+                transfers.append((bench.model.edge,) + bench.model.rpt_out)
+        self.assertEqual(transfers[0], (activation + 1, 1, 1, 9, 2))
+        self.assertEqual(transfers[-1][0], activation + 7)
+        self.assertEqual([t[2] for t in transfers], [1] + [0] * 6)
+        bench.idle(10)
+        self.assertFalse(bench.model.rpt_out[0])
 
         bench = Harness(taps=8)
         bench.write(ACT_DELAY, 0)
@@ -443,10 +519,11 @@ class Activation(unittest.TestCase):
         first = bench.strobe()
         bench.idle(2)
         bench.write(SHADOW, 1000)
-        bench.idle(10 - (bench.model.edge - first - 2))
+        bench.idle(3)
         bench.strobe()
         bench.edge()
-        self.assertEqual(bench.model.edge, first + 14)
+        self.assertEqual(bench.model.edge, first + 8)
+        self.assertEqual(bench.model.rpt_events[-1][0], first + 8)
         self.assertEqual(bench.model.act_count, 2)
         self.assertEqual(bench.model.read(STATUS) & 2, 2)
         self.assertEqual(bench.model.read(REPORT_TAG), 2)
@@ -457,10 +534,10 @@ class Activation(unittest.TestCase):
         bench.write(ACT_DELAY, 0)
         bench.write(CTRL, ctrl(act=1))
         first = bench.strobe()
-        bench.idle(13)
+        bench.idle(7)
         bench.strobe()
         bench.edge()
-        self.assertEqual(bench.model.edge, first + 15)
+        self.assertEqual(bench.model.edge, first + 9)
         self.assertEqual(bench.model.read(STATUS) & 2, 0)
         self.assertEqual(bench.model.read(REPORT_TAG), 3)
 
@@ -469,14 +546,14 @@ class Activation(unittest.TestCase):
         bench.write(CHAIN_POS, 5)
         bench.write(ACT_DELAY, 0)
         bench.write(CTRL, ctrl(act=1))
-        strobe = bench.edge(frm_in=1, rpt_in=(1, 1, 2, 0xABCD))
+        strobe = bench.edge(frm_in=1, rpt_in=(1, 1, 2, 0xFEDCABCD))
         self.assertEqual(bench.model.frm_out, 1)
-        bench.edge(rpt_in=(1, 0, 2, 0x1234))
-        self.assertEqual(bench.model.rpt_out, (1, 1, 2, 0xABCD))
+        bench.edge(rpt_in=(1, 0, 2, 0x80001234))
+        self.assertEqual(bench.model.rpt_out, (1, 1, 2, 0xFEDCABCD))
         self.assertEqual(bench.model.edge, strobe + 1)
         self.assertEqual(bench.model.act_count, 1)
         bench.edge()
-        self.assertEqual(bench.model.rpt_out, (1, 0, 2, 0x1234))
+        self.assertEqual(bench.model.rpt_out, (1, 0, 2, 0x80001234))
         bench.edge()
         self.assertEqual(bench.model.rpt_out, (1, 1, 5, 2))
         self.assertEqual(bench.model.frm_out, 0)
@@ -485,11 +562,13 @@ class Activation(unittest.TestCase):
         bench = self.bench
         bench.strobe()
         bench.idle(5)
+        bench.strobe()
         bench.edge(in_reset=True)
         self.assertEqual(bench.model.read(STATUS), 0)
         self.assertEqual(bench.model.read(SHADOW), 0)
         self.assertEqual(bench.model.read(CTRL), 6 << 4)
-        self.assertEqual(bench.model.own_words, [])
+        self.assertEqual(bench.model.own_transfers, [])
+        self.assertEqual(bench.model.queue, [])
 
 
 class Extremes(unittest.TestCase):
@@ -532,6 +611,9 @@ class Extremes(unittest.TestCase):
         self.assertEqual(bench.model.read(REPORT + 4), 32767)
         self.assertEqual(bench.model.read(REPORT + 8), 0)
         self.assertEqual(signed(bench.model.read(REPORT + 12), 32), -1)
+        bench.idle(8)
+        self.assertEqual([event[3] for event in bench.model.rpt_events],
+                         [2, 0x7FFF8000] + [0xFFFF0000] * 5)
 
 
 if __name__ == "__main__":

@@ -2,9 +2,11 @@
 // register and report chain. The activation is decided in the cycle before its edge, from the
 // pending state and from the fold phase, and goes straight to the clock gates of the banks
 // together with the staging enable.
-// Upstream words are forwarded through two registers without reset, and own words fill the
-// cycles in which no upstream word was sampled. The report register, tag, count and the sending
-// state run on report_clk, whose root gate is open while report_open is high.
+// Up to two activations wait in a queue, because a strobe can come before the last one's
+// activation when the delay is near its top. Upstream transfers are forwarded through two
+// registers without reset, and own transfers fill the cycles in which none was sampled. The
+// report register, tag, count and the sending state run on report_clk, whose root gate is open
+// while report_open is high.
 `default_nettype none
 
 module frame_ctrl (
@@ -17,11 +19,11 @@ module frame_ctrl (
   input  wire         rpt_in_valid,
   input  wire         rpt_in_first,
   input  wire [3:0]   rpt_in_pos,
-  input  wire [15:0]  rpt_in_data,
+  input  wire [31:0]  rpt_in_data,
   output logic        rpt_out_valid,
   output logic        rpt_out_first,
   output logic [3:0]  rpt_out_pos,
-  output logic [15:0] rpt_out_data,
+  output logic [31:0] rpt_out_data,
 
   input  wire         act_en,
   input  wire [5:0]   act_delay,
@@ -42,21 +44,24 @@ module frame_ctrl (
 
   logic        act_en_seen;
   logic [5:0]  delay_seen;
-  logic [5:0]  wait_count;
   logic        strobe;
-  logic        pending;
-  logic        activated;
+  logic        take;
   logic        due;
+  logic [5:0]  first_wait;
+  logic        head_pending;
+  logic [5:0]  head_wait;
+  logic        next_pending;
+  logic [5:0]  next_wait;
 
   logic        in_valid;
   logic        in_first;
   logic [3:0]  in_pos;
-  logic [15:0] in_data;
+  logic [31:0] in_data;
 
   logic        leaving;
-  logic [3:0]  word;
+  logic [2:0]  word;
   logic [15:0] report [12];
-  logic [15:0] own_data;
+  logic [31:0] own_data;
   logic        own;
 
   // Strobe and chain input registers, no reset
@@ -79,27 +84,39 @@ module frame_ctrl (
     end
   end
 
-  // Activation timing
-  // The strobe register loads at the strobe's own edge, so the pending state of the edge
-  // before is rebuilt from the registered state and the activation that the edge carried.
-  // A strobe with no delay is due at the very next edge and activates from the strobe register.
-  assign strobe = frm_out && act_en_seen && !pending && !activated;
-  assign due = (pending && (wait_count == 6'd0)) || (strobe && (delay_seen == 6'd0));
-  assign act_pending = pending || strobe;
+  // Activation queue
+  // The strobe register loads at the strobe's own edge, so a new strobe is seen one cycle late and
+  // joins the queue at the next edge. A strobe with no delay at an empty queue is due at that very
+  // edge and activates from the strobe register. A strobe that finds both places taken is ignored.
+  assign strobe = frm_out && act_en_seen;
+  assign take = strobe && !next_pending;
+  assign first_wait = (delay_seen == 6'd0) ? 6'd0 : delay_seen - 6'd1;
+  assign due = head_pending ? (head_wait == 6'd0) : (strobe && (delay_seen == 6'd0));
+  assign act_pending = head_pending || strobe;
   assign activate = due && window_open && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= 1'b0;
-      activated <= 1'b0;
-      wait_count <= 6'd0;
+      head_pending <= 1'b0;
+      head_wait <= 6'd0;
+      next_pending <= 1'b0;
+      next_wait <= 6'd0;
+    end else if (!head_pending) begin
+      head_pending <= take && !activate;
+      head_wait <= first_wait;
+    end else if (activate) begin
+      head_pending <= next_pending || take;
+      head_wait <= next_pending ? ((next_wait == 6'd0) ? 6'd0 : next_wait - 6'd1) : first_wait;
+      next_pending <= 1'b0;
     end else begin
-      pending <= act_pending && !activate;
-      activated <= activate;
-      if (strobe) begin
-        wait_count <= (delay_seen == 6'd0) ? 6'd0 : delay_seen - 6'd1;
-      end else if (wait_count != 6'd0) begin
-        wait_count <= wait_count - 6'd1;
+      if (head_wait != 6'd0) begin
+        head_wait <= head_wait - 6'd1;
+      end
+      if (take) begin
+        next_pending <= 1'b1;
+        next_wait <= first_wait;
+      end else if (next_wait != 6'd0) begin
+        next_wait <= next_wait - 6'd1;
       end
     end
   end
@@ -113,8 +130,8 @@ module frame_ctrl (
   // Root gate enables
   // Each is a few registers deep and opens from the strobe on, a superset of the activation and the
   // report overrun, because it crosses the die to a gate whose clock arrives early.
-  assign report_open = (frm_out && act_en_seen) || pending || leaving;
-  assign overrun_open = ((frm_out && act_en_seen) || pending) && leaving;
+  assign report_open = strobe || head_pending || leaving;
+  assign overrun_open = (strobe || head_pending) && leaving;
 
   always_ff @(posedge report_clk) begin
     if (rst) begin
@@ -138,13 +155,14 @@ module frame_ctrl (
     assign report_bus[i*16 +: 16] = report[i];
   end
 
-  // Own words
+  // Own transfers
+  // The tag goes alone, then one tap a transfer with I in the low half and Q in the high half.
   assign own = leaving && !in_valid && !rst;
   always_comb begin
-    own_data = report_tag;
-    for (int i = 0; i < 12; i++) begin
-      if (word == 4'(i + 1)) begin
-        own_data = report[i];
+    own_data = {16'd0, report_tag};
+    for (int j = 1; j <= 6; j++) begin
+      if (word == 3'(j)) begin
+        own_data = {report[2*j - 1], report[2*j - 2]};
       end
     end
   end
@@ -152,22 +170,22 @@ module frame_ctrl (
   always_ff @(posedge report_clk) begin
     if (rst) begin
       leaving <= 1'b0;
-      word <= 4'd0;
+      word <= 3'd0;
     end else if (activate && !leaving) begin
       leaving <= 1'b1;
-      word <= 4'd0;
+      word <= 3'd0;
     end else if (own) begin
-      if (word == 4'd12) begin
+      if (word == 3'd6) begin
         leaving <= 1'b0;
       end
-      word <= word + 4'd1;
+      word <= word + 3'd1;
     end
   end
 
   // Chain output, no reset
   always_ff @(posedge clk) begin
     rpt_out_valid <= in_valid || own;
-    rpt_out_first <= in_valid ? in_first : (own && (word == 4'd0));
+    rpt_out_first <= in_valid ? in_first : (own && (word == 3'd0));
     rpt_out_pos <= in_valid ? in_pos : chain_pos;
     rpt_out_data <= in_valid ? in_data : own_data;
   end

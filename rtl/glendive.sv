@@ -48,13 +48,13 @@ module glendive
   input  wire        rpt_in_valid,
   input  wire        rpt_in_first,
   input  wire [3:0]  rpt_in_pos,
-  input  wire [15:0] rpt_in_data,
+  input  wire [31:0] rpt_in_data,
 
   output wire        frm_out,
   output wire        rpt_out_valid,
   output wire        rpt_out_first,
   output wire [3:0]  rpt_out_pos,
-  output wire [15:0] rpt_out_data
+  output wire [31:0] rpt_out_data
 );
 
   localparam int LENGTH = TAPS + DEPTH;

@@ -512,7 +512,7 @@ later run with it.
      - congested (GRT-0273)
      -
      -
-     - ``release_1_2_eco.rst``
+     - ``frame_count_eco.rst``
    * - frame count ECO, new cells spread by the placer, timing repair
      - ihp
      - GDS, sign-off FAIL (1,832 nets open, fanout)
@@ -522,7 +522,7 @@ later run with it.
      -
      - 0
      -
-     - ``release_1_2_eco.rst``
+     - ``frame_count_eco.rst``
    * - frame count ECO, guides made for the patch's nets only
      - ihp
      - detailed route, stopped after three passes
@@ -532,7 +532,7 @@ later run with it.
      -
      - 25,756
      -
-     - ``release_1_2_eco.rst``
+     - ``frame_count_eco.rst``
    * - frame count ECO, guides made for the patch's nets only
      - asap7
      - detailed route, stopped after two passes
@@ -542,21 +542,21 @@ later run with it.
      -
      - 17,179
      -
-     - ``release_1_2_eco.rst``
+     - ``frame_count_eco.rst``
    * - frame count ECO, guides made for every net without wires
      - ihp
-     - detailed route, running at the end of the session
+     - detailed route, stopped at the end of the session (the ECO was then deferred)
      -
      -
      -
      - 3,438 (global route of the same nets)
      - 13,393 after six passes
      -
-     - ``release_1_2_eco.rst``
+     - ``frame_count_eco.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and
 ``glendive_ihp_placed.png``. The final layouts with their wires are ``glendive_asap7_final.png`` and
-``glendive_ihp_final.png``. The placed ECO layouts of release 1.2, with the ECO's cells marked, are
+``glendive_ihp_final.png``. The placed layouts of the deferred frame count ECO, with its cells marked, are
 ``glendive_asap7_eco_placed.png`` and ``glendive_ihp_eco_placed.png``. From the frozen RTL on, slack is from the sign-off command's extraction once a run
 reaches GDS.

@@ -43,7 +43,7 @@ if {[catch {
   # Column of two
   # The lower instance abuts the upper one pin to pin, so the chain nets of the top have no wire of their own.
   # The scan chains join only in shift mode, so that the functional figures keep the loads they were judged with.
-  set chain {frm rpt_valid rpt_first {rpt_pos 3} {rpt_data 15}}
+  set chain {frm rpt_valid rpt_first {rpt_pos 3} {rpt_data 31}}
   if {$mode eq "shift"} {
     lappend chain {scan 7}
   }

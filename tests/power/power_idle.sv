@@ -29,7 +29,7 @@ module power_idle;
   logic frm_in = 1'b0;
   logic rpt_in_valid = 1'b0, rpt_in_first = 1'b0;
   logic [3:0] rpt_in_pos = '0;
-  logic [15:0] rpt_in_data = '0;
+  logic [31:0] rpt_in_data = '0;
   wire [31:0] hrdata;
   wire hreadyout, hresp;
   wire [7:0] scan_out;
@@ -38,7 +38,7 @@ module power_idle;
   wire [5:0] sym_dec_i, sym_dec_q;
   wire frm_out, rpt_out_valid, rpt_out_first;
   wire [3:0] rpt_out_pos;
-  wire [15:0] rpt_out_data;
+  wire [31:0] rpt_out_data;
 
   glendive dut (
     .clk, .rst_n, .hclk, .hresetn,
@@ -119,24 +119,24 @@ module power_idle;
       repeat (act_frame_cycles - 2) @(negedge clk);
     end
   end
-  // The upstream reports of each frame, thirteen words each and back to back from two cycles after the strobe, as
+  // The upstream reports of each frame, seven transfers each and back to back from two cycles after the strobe, as
   // the instances above, lined up by their activation delays, send them through the column
   initial begin
     wait (recording);
     if (upstream_reports) forever begin
       repeat (3) @(negedge clk);
       for (int report = 0; report < upstream_reports; report++) begin
-        for (int word = 0; word < 13; word++) begin
+        for (int word = 0; word < 7; word++) begin
           rpt_in_valid = 1'b1;
           rpt_in_first = word == 0;
           rpt_in_pos = 4'(report);
-          rpt_in_data = 16'($urandom);
+          rpt_in_data = $urandom;
           @(negedge clk);
         end
       end
       rpt_in_valid = 1'b0;
       rpt_in_first = 1'b0;
-      repeat (act_frame_cycles - 3 - 13 * upstream_reports) @(negedge clk);
+      repeat (act_frame_cycles - 3 - 7 * upstream_reports) @(negedge clk);
     end
   end
   always @(posedge clk) begin

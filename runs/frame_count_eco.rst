@@ -1,13 +1,16 @@
-Release 1.2: the frame count ECO
-================================
+The frame count ECO (deferred)
+==============================
 
-Release 1.2 adds ``FRAME_COUNT`` (0x028), a read-only count of the frame strobes that an instance samples, so that
-firmware can see that strobes still reach a standby instance whose ``ACT_EN`` is low (*Glendive interface*, *Frame
-count*). Release 1.1's layouts are what the chip floorplans use, so the change is made as a functional ECO on each
-product's release 1.1 final database. Release 1.1's RTL, bench, scripts and configurations are unchanged and still
-build its databases. The RTL and bench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make
-applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src/``, and each product has its own sign-off configuration
-(``signoff/glendive_KIT_eco.toml``) with the locked limits, a ``[frozen]`` table and the ECO's own goals.
+This ECO was to add ``FRAME_COUNT`` (0x028), a read-only count of the frame strobes that an instance samples, so that
+firmware can see that strobes still reach a standby instance whose ``ACT_EN`` is low. It was made on each product's
+release 1.1 final database, since release 1.1's layouts were what the chip floorplans used. The work was deferred
+before any ECO layout was routed clean, so that the faults in frame control could be mended first, and release 1.2
+carries no frame count. The patches, stages and configurations stay in the tree outside the build and CI
+(``eco/README``), and they run at commit e40af7b, whose Makefile, README and documents this record describes. Release
+1.1's RTL and bench were unchanged there, and the RTL and bench changes were the patches ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applied to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src/``. Each product had its own
+sign-off configuration (``signoff/glendive_KIT_eco.toml``) with the locked limits, a ``[frozen]`` table and the ECO's
+own goals.
 
 The change
 ----------
@@ -213,8 +216,8 @@ That trial's first attempt stopped at the router's pin access with DRT-1231 on
 therefore comes from release 1.1's layout, not from the ECO's cells. Taking that pin's net
 (``u_bank0/_0216_``) off as well let the router go on.
 
-Release 1.1 still builds from the release 1.2 sources
------------------------------------------------------
+Release 1.1 still builds from the ECO's sources
+-----------------------------------------------
 
 The ECO may not change how release 1.1's databases are built. The base stages' scripts, RTL and constraints are
 those of c219c6c (under ``flow/`` only the ECO's new files and the picture script differ), and the settings file
@@ -224,13 +227,13 @@ final netlist are byte for byte those of the release 1.1 run, and the GDS differ
 and structure records. The synthesized netlist differs only in the source paths of its attributes, which name the
 checkout. The ASAP7 level was not rebuilt in this session.
 
-State at the end of this session
---------------------------------
+State when the ECO was deferred
+-------------------------------
 
 Neither ECO level has a routed layout. The IHP route of run 5 stood at 13,393 violations after six passes
-(36,141, 23,128, 20,342, 15,763 and 14,314 before) and was still running when the session ended, and the ASAP7 route was
+(36,141, 23,128, 20,342, 15,763 and 14,314 before) and was stopped there, and the ASAP7 route was
 stopped at 17,179 violations after two passes, before the change of run 5. The design cause
 is the size of the patch: cones copied whole from the resynthesized netlist rebuild the read multiplexer, so 3,146
-(IHP) and 7,984 (ASAP7) nets cross the die again through routing that release 1.1 had already filled. The next
-step is to stop each cone at the nets of the new netlist that are proved equal to a net of the layout, so that the
-old multiplexer stays and only the logic that differs is copied, and to place and route that smaller patch.
+(IHP) and 7,984 (ASAP7) nets cross the die again through routing that release 1.1 had already filled. The step
+that was next is to stop each cone at the nets of the new netlist that are proved equal to a net of the layout, so
+that the old multiplexer stays and only the logic that differs is copied, and to place and route that smaller patch.
