@@ -444,3 +444,64 @@ The ECO was deferred, so none of these rows is part of the design or of its benc
      - The README and the integration notes say that ``FRAME_COUNT`` comes with release 1.2, whose sources are
        release 1.1's with the ECO patch applied.
      - bench on the patched sources (ECO configurations), passing
+
+Review of the report chain width and the activation queue
+---------------------------------------------------------
+
+Two faults of release 1.1's frame control, each a simulation of input that the specification allows, led to
+release 1.2's change (rows 54 and 55). The change was then reviewed by a reviewer who had only the requirements, the
+specification and the change, and who worked the cases through the new RTL in a simulation of its own with a
+checker that replays the specification edge by edge (rows 56 to 58). The cases that held include the eight-high
+ASAP7 column and the two-high IHP column at strobes 64 to 67 cycles apart with symbols on the same edges, at a
+different phase per instance and at random, ``ACT_DELAY`` at 0, 1, 62 and 63 at those spacings, strobes at the
+edge of an activation, at the edge at which a queued activation becomes due and as the second place empties, held
+strobes, a compute reset with two activations pending and with a report leaving, the root gates forced open against
+their enables, ``ACT_PENDING``, the tag's wrap and the packing of a transfer. Scan shift through the new registers
+was worked by hand only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 54
+     - An eight-high ASAP7 column with strobes 64 cycles apart and every instance activating at ``A``. Each report
+       was thirteen one-word transfers, so the last instance had to pass 104 transfers before ``A + 64``. In 12 frames
+       35 of 96 reports were dropped with ``RPT_OVERRUN`` set, and 11 left in part after the activation that their
+       tag names.
+     - high
+     - The chain carries 32-bit transfers and a report is seven of them, so the last instance drives its last
+       transfer by ``A + 56`` and the next activation comes at ``A + 61`` at the earliest.
+     - bench run ``chain``: a full column of each product at strobes 64 cycles apart, played one place at a time
+       through the one instance that the sign-off allows, every report checked whole, in order and before the
+       activation that its tag names. Fails on release 1.1's RTL
+   * - 55
+     - ``ACT_DELAY`` 63 and strobes 64 cycles apart. The activation of the strobe at ``f`` comes at ``f + 64``, and
+       the strobe sampled at that edge found it still pending and was ignored, so ``ACT_COUNT`` advanced 4 for 8
+       strobes. With symbols every fourth cycle deferring the activation by up to three edges, ``ACT_DELAY`` 60 to 63
+       lost strobes at spacings of 64 to 67 cycles.
+     - high
+     - Frame control queues up to two activations, each with the delay seen at its strobe, taken in order.
+     - bench run ``activation``: ``ACT_DELAY`` at 56 to 63 with strobes 64 to 67 cycles apart, with and without
+       symbols, ``ACT_COUNT`` against the strobes. Fails on release 1.1's RTL
+   * - 56
+     - ``ACT_EN`` cleared with two activations pending: both still take place and ``ACT_COUNT`` goes up by 2, up to
+       about 130 edges after the first strobe, while a compute reset clears them. Neither document said so.
+     - low (text)
+     - The specification (*Activation*) and *Glendive interface* (*Where requests meet*) now say so.
+     - reviewer's simulation (1,063 such activations, the RTL agreeing with the reviewer's model); bench run ``ahb``
+       clears ``ACT_EN`` with one activation pending, no bench run with two
+   * - 57
+     - The specification's *RTL freeze* list had no entry for this change.
+     - text
+     - Entry added with its reason.
+     - none
+   * - 58
+     - Frame control's opening comment ran to five sentences.
+     - text
+     - Shortened.
+     - none

@@ -295,6 +295,9 @@ Where requests meet
      - With one activation pending, the strobe makes a second one pending, which takes place after the first. With
        two pending (neither has taken place at or before the strobe's edge), the strobe is ignored. It is forwarded in
        either case.
+   * - ``ACT_EN`` cleared while activations are pending
+     - The pending activations still take place and count. ``ACT_EN`` decides only whether a new strobe makes an
+       activation pending, and only a compute reset clears those already pending.
    * - write to ``ACT_DELAY`` while activations are pending or strobes arrive
      - Each pending activation keeps the delay sampled with its own strobe, and strobes sampled after the commit edge
        use the new value. The chip programs ``ACT_DELAY`` once for the instance's place in the column. A change

@@ -220,7 +220,8 @@ two activations can be pending. A strobe that finds two pending after edge ``f``
 ``f``), or that comes with ``ACT_EN`` at 0, has no effect on this instance (it is still forwarded on ``frm_out``).
 The chip drives the strobe as a single-cycle pulse, with strobes at least 64 cycles apart. A strobe can then arrive
 before the activation of the one before it, when ``d`` is near 63 and that activation waits for a symbol slot, which
-is why a second place is needed. A strobe held high counts as a strobe at each edge that samples it high.
+is why a second place is needed. A strobe held high counts as a strobe at each edge that samples it high. Clearing ``ACT_EN`` leaves pending activations
+in place, so they still take place and count, and only a compute reset clears them.
 
 Pending activations take place in the order of their strobes. An activation takes place at edge ``A``, the first edge
 at or after its due edge that is later than the edge of the activation before it and does not lie within
@@ -484,6 +485,14 @@ a failing test, and is listed in this section with that reason.
        10.51 mW, frame control's registers and their share of the clock tree took 4.65 mW, and the compute side of the
        bridge and the register file 2.84 mW (``scripts/power_by_unit`` on that run). The function at every port and
        register is unchanged.
+   * - 32-bit report transfers, seven to a report, and a queue of two pending activations in frame control (see
+       `Activation`_ and `Report chain`_)
+     - Two failing cases in release 1.1's RTL, each a simulation of input that this specification allows. An
+       eight-high ASAP7 column with strobes 64 cycles apart must pass 104 one-word transfers through its last
+       instance between activations, so reports were dropped (35 of 96 in 12 frames) or left after the activation
+       that their tag names. With ``ACT_DELAY`` at 63 and strobes 64 cycles apart, each second strobe found the
+       previous activation pending and was ignored, so ``ACT_COUNT`` advanced 4 for 8 strobes. The testbench's
+       ``chain`` and ``activation`` runs fail on release 1.1's RTL and pass on this one.
 
 Sizes and margins
 -----------------

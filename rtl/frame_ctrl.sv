@@ -1,12 +1,8 @@
 // Frame control: frame strobe pass-through, activation timing, activation count, report
-// register and report chain. The activation is decided in the cycle before its edge, from the
-// pending state and from the fold phase, and goes straight to the clock gates of the banks
-// together with the staging enable.
-// Up to two activations wait in a queue, because a strobe can come before the last one's
-// activation when the delay is near its top. Upstream transfers are forwarded through two
-// registers without reset, and own transfers fill the cycles in which none was sampled. The
-// report register, tag, count and the sending state run on report_clk, whose root gate is open
-// while report_open is high.
+// register and report chain. Up to two activations wait in a queue, and the next one is decided
+// in the cycle before its edge and goes straight to the clock gates of the banks together with
+// the staging enable. Upstream transfers pass through two registers without reset, and own
+// transfers fill the cycles in which none was sampled.
 `default_nettype none
 
 module frame_ctrl (
