@@ -155,7 +155,7 @@ if {$mode eq "shift"} {
   set bits 8
 } else {
   set through {u_south/frm_in u_south/rpt_in_*}
-  set bits 23
+  set bits 39
 }
 set way [expr {$view eq "south" ? "-to" : "-through"}]
 proc ns {seconds} {
