@@ -141,6 +141,55 @@ proc net_pins {} {
   return $pins
 }
 
+# A register that the tree builder left on a trunk net, among the buffers that it drives, sees the slew at the far
+# end of that trunk. It moves to the nearest of those buffers' nets, one buffer deeper, where its arrival is that of
+# the registers around it.
+proc move_trunk_sinks {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[[$inst getMaster] isSequential] &&
+                ![string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $buffers] == 0} {
+      continue
+    }
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $buffer
+          set best $distance
+        }
+      }
+      foreach buffer_iterm [$nearest getITerms] {
+        if {[$buffer_iterm isOutputSignal]} {
+          set leaf [$buffer_iterm getNet]
+        }
+      }
+      $iterm disconnect
+      $iterm connect $leaf
+      puts "trunk sink [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
+    }
+  }
+}
+
 # The reset synchronizer's delay chain, where RESET_DELAY_STAGE puts it here, and the slew and hold repair
 # (ECO_REPAIR) are routed incrementally. Every net whose pins changed or moved loses its wires first.
 source flow/reset_delay.tcl
@@ -151,6 +200,9 @@ if {$reset_delay || $::env(ECO_REPAIR)} {
   global_route -start_incremental
   if {$reset_delay} {
     insert_reset_delay eco_reset_delay
+  }
+  if {$::env(ECO_TRUNK_SINKS)} {
+    move_trunk_sinks
   }
   if {$::env(ECO_REPAIR)} {
     # Shift mode times hold from rst_n through the reset synchronizer's bypass, which the flow's constraints cut

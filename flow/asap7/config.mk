@@ -106,4 +106,7 @@ export ECO_SETUP_MARGIN =
 export ECO_REPAIR = 1
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 6
+# The first layout of release 1.2 left one register (rst_bank0) on a trunk net of the tree, whose far end reached
+# 74.8 ps of clock-pin slew at the typical corner, against sign-off's 60 ps
+export ECO_TRUNK_SINKS = 1
 export RESET_PIN = RESETN

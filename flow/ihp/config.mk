@@ -101,5 +101,6 @@ export ECO_SETUP_MARGIN = 0.05
 # No slew or hold repair after routing: sign-off found neither short, and the sizing keeps hold above its floor
 export ECO_REPAIR = 0
 export ECO_SLEW_MARGIN = 0
+export ECO_TRUNK_SINKS = 0
 export ECO_HOLD_MARGIN = 0
 export RESET_PIN = RESET_B
