@@ -2,9 +2,12 @@ Integration notes
 =================
 
 Glendive is delivered as a hard macro for each product, with GDS, LEF, Liberty for every corner, the netlist and
-the constraints. This note says what the chip must provide around it. The figures of both products come from
-release 1.1, which ``make signoff RELEASE=1`` rebuilt from a clean checkout of c219c6c (run record *Release 1.1
-from a clean checkout*). Release 1.1 adds two root clock gates to release 1.0 and changes nothing at the ports.
+the constraints. This note says what the chip must provide around it. Release 1.2 widens the report chain's data
+to 32 bits and queues up to two activations (*Glendive specification*, *RTL freeze*). The ports keep their names,
+but the north and south edges carry 39 pins each instead of 23, so the LEF and the chip floorplan change with it.
+The figures in this note come from the release 1.2 layouts of both levels and their views, measured by the sign-off
+command's whole runs and the project's own checks on them (run record *Release 1.2*). A figure that was not measured
+again is marked as release 1.1's.
 
 Hand-off package
 ----------------
@@ -157,41 +160,41 @@ pin and without the SDC's derates. A chip tree that reads them balances the macr
 Every instance of a column must get the same insertion delay, within the neighbour skew in the second table below.
 ``hclk`` is asynchronous to ``clk`` and needs no balancing against it.
 
-.. list-table:: Insertion delay of the macro's trees, rising edge, functional views
+.. list-table:: Insertion delay of the macro's trees, rising edge, functional views of release 1.2
    :header-rows: 1
 
    * - level, corner
      - ``clk``, min to max
      - ``hclk``, min to max
    * - ASAP7, slow
-     - 208.6 to 243.3 ps
-     - 45.7 to 50.3 ps
+     - 202.2 to 249.6 ps
+     - 48.0 to 55.3 ps
    * - ASAP7, typ
-     - 161.8 to 192.9 ps
-     - 35.7 to 39.3 ps
+     - 156.0 to 192.8 ps
+     - 37.5 to 43.7 ps
    * - ASAP7, fast
-     - 135.8 to 164.9 ps
-     - 30.3 to 33.4 ps
+     - 130.6 to 161.2 ps
+     - 32.0 to 37.6 ps
    * - IHP, slow
-     - 1.179 to 1.666 ns
-     - 0.347 to 0.355 ns
+     - 1.139 to 1.622 ns
+     - 0.346 to 0.359 ns
    * - IHP, typ
-     - 0.764 to 1.068 ns
-     - 0.224 to 0.231 ns
+     - 0.738 to 1.048 ns
+     - 0.224 to 0.235 ns
    * - IHP, fast
-     - 0.529 to 0.751 ns
-     - 0.157 to 0.164 ns
+     - 0.510 to 0.722 ns
+     - 0.157 to 0.168 ns
 
 The shift views give the same figures on both levels. The specification holds the tree of ``clk`` to
 350 ps (ASAP7) and 2.7 ns (IHP) of insertion delay and to 80 ps and 0.6 ns of skew at the slow corner. The
-project's clock check measured 291.2 ps and 28.3 ps on ASAP7 and 2.012 ns and 0.512 ns on IHP on the final layouts,
-counted with the SDC's derates and the SDC's driver on the clock port, which the views leave out.
+project's clock check measured 291.6 ps and 39.4 ps on ASAP7 and 1.973 ns and 0.508 ns on IHP on the final layouts
+of release 1.2, counted with the SDC's derates and the SDC's driver on the clock port, which the views leave out.
 
 An abutted pair was timed flat from the hand-off netlist and SPEF of each corner: through the chain in the
 functional mode, and through the scan chains in shift mode with each ``scan_out[i]`` of the upper instance driving
-``scan_in[i]`` of the lower one. The figures are those of the flat pair in ``make check-liberty-use``, which also
-counts both instances' own wire on the nets that join them. The slack is the skew that the chip's tree may leave
-between neighbours:
+``scan_in[i]`` of the lower one. The figures are those of the flat pair in ``make check-liberty-use`` on the release
+1.2 layouts, which also counts both instances' own wire on the nets that join them. The slack is the skew that the
+chip's tree may leave between neighbours:
 
 .. list-table::
    :header-rows: 1
@@ -200,17 +203,17 @@ between neighbours:
      - lower instance's clock late (hold), fast corner
      - lower instance's clock early (setup), slow corner
    * - ASAP7, func
-     - 72.6 ps
-     - 568 ps
+     - 71.8 ps
+     - 578 ps
    * - ASAP7, shift
-     - 53.3 ps
+     - 55.1 ps
      - 9.29 ns
    * - IHP, func
-     - 0.224 ns
-     - 3.85 ns
+     - 0.302 ns
+     - 3.69 ns
    * - IHP, shift
-     - 0.351 ns
-     - 35.94 ns
+     - 0.345 ns
+     - 35.82 ns
 
 Timing models
 -------------
@@ -303,7 +306,7 @@ Inside the macro the signals use M1 to M6 on ASAP7 and Metal1 to Metal4 on IHP. 
 for the chip's own routing over the macro. On IHP that is TopMetal2, which holds no shape of the macro, and the LEF
 obstructs Metal1 to TopMetal1 and leaves TopMetal2 open. On ASAP7 it is M7, which holds nothing but 378 via
 landings of the grid, each under an M8 strap and over an M5 strap of its net (the floorplan check on the global
-placement of the clean rebuild). The LEF obstructs M1 to M6, M8 and M9 over the whole die and, on M7, only those
+placement of release 1.2). The LEF obstructs M1 to M6, M8 and M9 over the whole die and, on M7, only those
 landings (``flow/views_obstructions.py`` replaces the whole-die rectangle that ``write_abstract_lef`` writes on
 every layer that holds a shape). The chip may route M7 over the macro, keeping its spacing to the landings.
 
@@ -335,12 +338,12 @@ and ``VSS`` straps alternating:
      - 75.6 um
      - 37.8 um
 
-The specification allows a static IR drop of 3% on each rail. Sign-off measured the macro's own share on the final
-layouts with the bench workload's power at the typical corner (19.60 mW on ASAP7, 66.17 mW on IHP), and it held
+The specification allows a static IR drop of 3% on each rail. Sign-off measured the macro's own share on the release
+1.2 layouts with the bench workload's power at the typical corner (19.65 mW on ASAP7, 66.59 mW on IHP), and it held
 every pin strap at the supply voltage along its whole length. The rest of the 3% is left for the chip's grid up to
 the pins:
 
-.. list-table:: Static IR drop (whole sign-off runs of release 1.1)
+.. list-table:: Static IR drop (whole sign-off runs of release 1.2)
    :header-rows: 1
 
    * - level, rail
@@ -353,15 +356,15 @@ the pins:
      - 18.1 mV (2.59%)
    * - ASAP7, ``VSS``
      - 21 mV
-     - 2.25 mV (0.32%)
-     - 18.8 mV (2.68%)
+     - 2.78 mV (0.40%)
+     - 18.2 mV (2.60%)
    * - IHP, ``VDD``
      - 36 mV of 1.20 V
-     - 0.854 mV (0.071%)
-     - 35.1 mV (2.93%)
+     - 0.901 mV (0.075%)
+     - 35.1 mV (2.92%)
    * - IHP, ``VSS``
      - 36 mV
-     - 1.05 mV (0.088%)
+     - 1.13 mV (0.094%)
      - 34.9 mV (2.91%)
 
 The macro's share holds only when the chip's grid meets every strap along its length, as the analysis assumed, so
@@ -370,40 +373,38 @@ have been analysed.
 
 A standby instance (no valid input, ``LMS_EN``, ``PC_EN`` and ``ACT_EN`` low, no bus transfer) closes every clock
 gate and clocks only the registers that the specification's *Clock gating* leaves on the free clock. The sign-off
-command measured its power from the bench's idle run at the typical corner: 1.211 mW on ASAP7 and 5.19 mW on IHP,
-6.18% and 7.85% of the workload figures above. The project's own measure (``make check-power`` and ``make
-power-cases``: toggles of the final netlist in Verilator over a 4,000-cycle window, power at the typical corner
-with the typical SPEF and a duty of 0.5 on every pin) gives three more cases against its own workload figure, 20.36
-mW on ASAP7 and 67.92 mW on IHP:
+command measured its power from the bench's idle run at the typical corner on the release 1.2 layouts: 1.292 mW on
+ASAP7 and 5.45 mW on IHP, 6.57% and 8.19% of the workload figures above. The project's own measure
+(``make check-power`` and ``make power-cases``: toggles of the final netlist in Verilator over a 4,000-cycle window,
+power at the typical corner with the typical SPEF and a duty of 0.5 on every pin) gives three more cases against its
+own workload figure, 20.4 mW on ASAP7 and 68.3 mW on IHP:
 
-.. list-table:: Idle power by case, ``check_power_ratio`` on the release 1.1 layouts
+.. list-table:: Idle power by case, ``check_power_ratio`` on the release 1.2 layouts
    :header-rows: 1
 
    * - case
      - ASAP7
      - IHP
    * - both clocks running, ``ACT_EN`` low (the sign-off idle case)
-     - 1.064 mW (5.23%)
-     - 4.901 mW (7.22%)
+     - 1.141 mW (5.59%)
+     - 5.107 mW (7.48%)
    * - ``hclk`` held low
-     - 0.965 mW (4.74%)
-     - 4.503 mW (6.63%)
+     - 1.042 mW (5.11%)
+     - 4.711 mW (6.90%)
    * - ``ACT_EN`` high, a frame strobe every 64 cycles, head of a column
-     - 1.279 mW (6.28%)
-     - 5.731 mW (8.44%)
+     - 1.270 mW (6.22%)
+     - 5.650 mW (8.27%)
    * - ``ACT_EN`` high, last instance of a full column (eight on ASAP7, two on IHP), whose chain inputs carry the
        reports of the instances above it
-     - 1.740 mW (8.55%), a strobe every 128 cycles
-     - 6.447 mW (9.49%), a strobe every 64 cycles
+     - 1.893 mW (9.28%)
+     - 6.105 mW (8.94%)
 
 With ``ACT_EN`` high, each strobe makes an activation and a report, so frame control's report gate opens from the
 strobe until the report has left; 64 cycles is the closest spacing of strobes that the specification allows, so
 longer frames draw less. The last instance of a column forwards the other instances' reports through its chain
 registers, which run on the free clock, and its own report waits for free slots, so its report gate stays open
 longer. A column of eight sends 56 transfers a frame, which fit 64 cycles, so ``make power-cases`` runs this case
-with a strobe every 64 cycles on both levels. The ASAP7 figure in the table was measured on the release 1.1 layout
-with a strobe every 128 cycles. The upstream transfers carry random data, which toggles more than the postcursor
-taps of a settled link.
+with a strobe every 64 cycles on both levels. The upstream transfers carry random data, which toggles more than the postcursor taps of a settled link.
 Glitch power is left out of every figure.
 
 Test
@@ -439,7 +440,7 @@ The macro has eight scan chains. Chains 0 to 6 hold the compute domain on ``clk`
 
 No capture mode (``scan_en`` low with ``test_mode`` high) is timed by sign-off.
 
-.. list-table:: Chains of the final layouts
+.. list-table:: Chains of the release 1.2 layouts
    :header-rows: 1
 
    * - level
@@ -448,25 +449,26 @@ No capture mode (``scan_en`` low with ``test_mode`` high) is timed by sign-off.
      - chain 7
      - scan flops
    * - ASAP7
-     - 768 each, ``clk``
-     - 766, ``clk``
+     - 773 each, ``clk``
+     - 773, ``clk``
      - 96, ``hclk``
-     - 5,470
+     - 5,507
    * - IHP
-     - 593 each, ``clk``
-     - 589, ``clk``
+     - 598 each, ``clk``
+     - 596, ``clk``
      - 96, ``hclk``
-     - 4,243
+     - 4,280
 
 The ASAP7 scan flop has only an inverted output, so every second flop of a chain holds its bit inverted and a chain
-of odd length inverts at ``scan_out``. Every chain of the final ASAP7 layout has even length, so no ``scan_out``
-inverts, and the IHP chains never invert. The scan shift check passed all eight chains on both layouts. The order
-and polarity of each chain's flops are in the chain map, ``glendive_scan_chains.txt`` in the hand-off package.
+of odd length inverts at ``scan_out``. On the release 1.2 ASAP7 layout chains 0 to 6 have odd length, so their
+``scan_out`` inverts, while chain 7 and the IHP chains do not. The scan shift check passed all eight chains on both
+release 1.2 layouts. The order and polarity of each chain's flops are in the chain map, ``glendive_scan_chains.txt``
+in the hand-off package.
 
 The scan pins are on the west edge, so a column's chains are joined by the chip's routing, each ``scan_out[i]`` to
 ``scan_in[i]`` of the instance below. The abutted pair was timed joined that way (the ``shift`` rows under Clocks).
-A joined chain is ``N`` times as long, so loading a column of eight on ASAP7 takes 6,144 shift cycles (61.4 us at
-10 ns), and a column of two on IHP 1,186 cycles (47.4 us at 40 ns).
+A joined chain is ``N`` times as long, so loading a column of eight on ASAP7 takes 6,184 shift cycles (61.8 us at
+10 ns), and a column of two on IHP 1,196 cycles (47.8 us at 40 ns).
 
 Antennas
 --------
@@ -475,11 +477,11 @@ On IHP, each signal pin of the LEF carries the antenna figures of the cells on i
 chip's router checks and repairs the nets that it routes to the macro: ``ANTENNAGATEAREA`` (with
 ``ANTENNAMODEL OXIDE1``) is the gate area of every cell input on the net, and ``ANTENNADIFFAREA`` the diffusion of
 the cells that drive it, antenna diodes included. ``flow/views_antenna.py`` adds them to what ``write_abstract_lef``
-writes, from the cell LEF as the final database holds it. On the release 1.1 layout
-they range from 0.1092 to 2.9016 um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has
-none. The macro's own wire between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip
-that checks a ratio close to its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The
-figures were read back from the LEF into a database, and no chip-level antenna check has been run on them. The
-script stops the views with exit 1 when a LEF pin or a gate area is missing: given the LEF with ``frm_in`` cut out,
-it reported 231 pins given figures for 232 signal pins and failed. ASAP7
-has no antenna rules and its cells carry no antenna figures, so its LEF has none.
+writes, from the cell LEF as the final database holds it. On the release 1.2 layout they range from 0.1092 to 2.9016
+um2 of gate area (``clk``) over the inputs. ``htrans[0]`` is read by no cell and has none. The macro's own wire
+between a pin and its cells is not counted (no ``ANTENNAPARTIALMETALAREA``), so a chip that checks a ratio close to
+its limit should allow for a few microns of Metal2 to Metal4 inside the edge. The figures were read back from the
+LEF into a database, and no chip-level antenna check has been run on them. The script stops the views with exit 1
+when a LEF pin or a gate area is missing: given release 1.1's LEF with ``frm_in`` cut out, it reported 231 pins
+given figures for 232 signal pins and failed. ASAP7 has no antenna rules and its cells carry no antenna figures, so
+its LEF has none.

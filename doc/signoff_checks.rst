@@ -121,8 +121,8 @@ The bad input is ``tests/cases/check_power_ratio/busy_idle.sv``, an idle stimulu
 and the postcursor estimator on, given to the script with ``--idle``. On the ASAP7 clock-tree database it failed
 with ``FAIL  idle power 17.54 mW is 82.84% of the workload's 21.17 mW, at most 15%``. On the layouts that
 ``make signoff`` rebuilt from a clean checkout of 9931198 the check passed at 9.78% on ASAP7 (2.091 of 21.37 mW)
-and 13.39% on IHP (9.661 of 72.17 mW), and on those of release 1.1 (c219c6c) at 5.23% (1.064 of 20.36 mW) and
-7.22% (4.901 of 67.92 mW). Each level takes 3 to 15 minutes, most of it in the two Verilator builds.
+and 13.39% on IHP (9.661 of 72.17 mW), and on those of release 1.2 at 5.59% (1.141 of 20.4 mW) and
+7.48% (5.107 of 68.3 mW). Each level takes 3 to 15 minutes, most of it in the two Verilator builds.
 
 ``make power-cases`` runs the same check three times more with plusargs of the idle stimulus (``--idle-args``):
 ``+hclk_stop=1`` holds ``hclk`` low from the end of configuration; ``+act_frame_cycles=64`` sets ``ACT_EN`` and
@@ -136,8 +136,10 @@ was forwarded. Given ``+act_frame_cycles=64 +idle_cycles=3`` on the IHP layout o
 report fell in the window and it failed with ``FAIL  check_power_ratio: the idle run with strobes sent no report``.
 A copy of the stimulus with the strobe loop one cycle too long (as first written) stopped with ``strobes 65 cycles
 apart, not 64``, and a copy that never raised ``rpt_in_valid``, given ``+upstream_reports=1``, failed with
-``the idle run with upstream reports forwarded none``. The figures of the release 1.1 layouts are in
-the run record *Release 1.1 from a clean checkout* and the integration notes.
+``the idle run with upstream reports forwarded none``. The stimulus also stops when the upstream reports and the
+instance's own seven transfers do not fit a frame (``7(U + 1) + 8`` cycles, which the eight-high ASAP7 column meets
+at 64), as its first run on the ASAP7 layout of release 1.2 did while the check still counted thirteen words a
+report. The figures of the release 1.2 layouts are in the run record *Release 1.2* and the integration notes.
 
 Idle power from the sign-off command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +237,8 @@ functional constraints, sourced as ``flow/views.tcl`` sources them. The flat ses
 the view's SPEF. The model session reads ``glendive_CORNER.lib`` (and ``glendive_CORNER_early.lib`` with
 ``read_liberty -min``) in a top with one instance, generated from the netlist's port list. For every input the
 script takes the worst setup and hold path from the port, and for every output the worst setup and hold path to
-it. Each of the 453 port checks must agree within the level's tolerance, and a port timed on one side only fails.
+it. Each of the 517 port checks (518 in shift mode) must agree within the level's tolerance, and a port timed on
+one side only fails.
 
 The SDC's port budgets count from the mean clock arrival at the block's registers, which the model top does not
 have. The model session is therefore given the flat session's arrival at each input and required time at each
@@ -313,16 +316,16 @@ shift mode, each read with its early twin for min timing. A copy of the netlist 
 scan bits in shift mode) the worst setup and hold slack through the lower instance's pin must agree with the flat
 pair's. With the view below, the path ends at the view's pin, and a bit that the view leaves untimed fails.
 
-The timer takes the parasitics of a net from the top of the hierarchy, and the nets of the pair's top have none.
-The flat pair of ``check_stack`` therefore leaves out both instances' own wire on every net that crosses their
-boundary: the chain, the scan chains in shift mode, ``clk``, ``hclk``, ``scan_en`` and ``test_mode``. On ASAP7 that
-is 11.2 fF of ``clk`` wire per instance. The view's arcs include its own part of these nets, so with the view above
-every chain bit came out 5.3 ps late at the ASAP7 slow corner. The script therefore writes a SPEF of the pair's
-top from the instance's SPEF, in which the two parts of each net meet at the pin (or one part meets the view's
-pin), and ``check_stack.tcl`` reads it when ``SEAM_SPEF`` names it. ``make check-stack`` does not pass one. With
-the seam the flat pair's worst slack moves by at most 4.9 ps on ASAP7 and 21.6 ps on IHP (setup at the slow
-corner in shift mode), and the worst hold slack at the fast corner in the functional mode becomes 59.0 ps on ASAP7
-and 0.228 ns on IHP.
+The timer takes the parasitics of a net from the top of the hierarchy, and the nets of the pair's top have none. The
+flat pair of ``check_stack`` therefore leaves out both instances' own wire on every net that crosses their boundary:
+the chain, the scan chains in shift mode, ``clk``, ``hclk``, ``scan_en`` and ``test_mode``. On release 1.0's ASAP7
+layout that was 11.2 fF of ``clk`` wire per instance. The view's arcs include its own part of these nets, so with
+the view above every chain bit came out 5.3 ps late at the ASAP7 slow corner. The script therefore writes a SPEF of
+the pair's top from the instance's SPEF, in which the two parts of each net meet at the pin (or one part meets the
+view's pin), and ``check_stack.tcl`` reads it when ``SEAM_SPEF`` names it. ``make check-stack`` does not pass one.
+On the release 1.2 layouts the seam moves the flat pair's worst slack by at most 4.1 ps on ASAP7 and 30.3 ps on IHP
+(setup at the slow corner in shift mode), and the worst hold slack at the fast corner in the functional mode becomes
+71.8 ps on ASAP7 and 0.302 ns on IHP.
 
 At the west and east ports, ``scripts/check_liberty --weak`` runs the two sessions of ``check_liberty`` with the
 kit's smallest buffer (``BUFx2_ASAP7_75t_R``, ``sg13g2_buf_1``) driving every input but the clocks, and with four
@@ -352,9 +355,9 @@ chains 0 to 6 through the view. In shift mode on ASAP7, ``flow/views_constraints
 each scan flop high in place of the port and cuts the port, as ``check_stack.tcl`` does, so that the shift views
 gain these 14 checks and 7 clock-to-output arcs.
 
-Worst difference, view less layout, in ps, before and after the two changes. Before is the views of the signed-off
-layouts, after is views written again from the same layouts with the changed scripts (on IHP with the slow and fast
-capacitance scaling of ``flow/views.tcl``).
+Worst difference, view less layout, in ps, before and after the two changes. Before is the views of release 1.0's
+signed-off layouts, after is views written again from the same layouts with the changed scripts (on IHP with the
+slow and fast capacitance scaling of ``flow/views.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +388,8 @@ capacitance scaling of ``flow/views.tcl``).
      - 64.7 / 2.5
      - 1.1 / 1.3
 
-Each figure is the worst over the three corners. After the changes every comparison passes at every corner and
-mode:
+Each figure is the worst over the three corners. On the release 1.2 layouts every comparison passes at every corner
+and mode:
 
 .. list-table::
    :header-rows: 1
@@ -397,35 +400,35 @@ mode:
      - inputs, func / shift
      - outputs, func / shift
    * - ASAP7, slow
-     - 0.2 / 0.2
+     - 0.3 / 0.2
      - 0.7 / 0.6
-     - 0.9 / 0.9
-     - 1.4 / 1.4
+     - 1.2 / 1.2
+     - 1.2 / 1.2
    * - ASAP7, typ
-     - 0.2 / 0.2
-     - 0.4 / 0.4
-     - 0.6 / 0.6
-     - 1.3 / 1.3
+     - 0.3 / 0.2
+     - 0.5 / 0.4
+     - 0.9 / 0.9
+     - 1.2 / 1.2
    * - ASAP7, fast
      - 0.2 / 0.2
      - 0.3 / 0.3
-     - 0.4 / 0.4
-     - 1.3 / 1.3
+     - 0.9 / 0.9
+     - 1.2 / 1.2
    * - IHP, slow
-     - 0.5 / 1.5
-     - 0.6 / 1.2
-     - 2.5 / 2.5
+     - 0.4 / 0.6
+     - 0.5 / 0.9
+     - 2.4 / 2.4
      - 1.3 / 1.3
    * - IHP, typ
-     - 0.3 / 1.0
-     - 0.3 / 0.7
-     - 1.6 / 1.6
-     - 1.1 / 1.1
+     - 0.4 / 0.5
+     - 0.4 / 0.5
+     - 1.4 / 1.4
+     - 1.3 / 1.3
    * - IHP, fast
-     - 0.3 / 0.9
-     - 0.2 / 0.3
+     - 0.3 / 0.4
+     - 0.2 / 0.2
      - 1.0 / 1.0
-     - 1.0 / 1.0
+     - 1.2 / 1.2
 
 The misses before the changes were the setup check of ``hresetn`` at the IHP slow corner in both modes (+64.7 ps
 behind ``sg13g2_buf_1``), the setup checks of ``scan_in[3]`` and ``scan_in[2]`` with the view below at the IHP slow

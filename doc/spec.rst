@@ -217,19 +217,19 @@ postcursor taps that were reported with them. The FFE reads only the *active* ba
 A frame strobe is ``frm_in`` sampled high at an edge ``f``. When ``CTRL.ACT_EN`` is 1 at ``f``, the strobe makes an
 activation pending, due at edge ``f + 1 + d``, where ``d`` is the activation delay register (0 to 63) at ``f``. Up to
 two activations can be pending. A strobe that finds two pending after edge ``f`` (neither has taken place at or before
-``f``), or that comes with ``ACT_EN`` at 0, has no effect on this instance (it is still forwarded on ``frm_out``).
-The chip drives the strobe as a single-cycle pulse, with strobes at least 64 cycles apart. A strobe can then arrive
-before the activation of the one before it, when ``d`` is near 63 and that activation waits for a symbol slot, which
-is why a second place is needed. A strobe held high counts as a strobe at each edge that samples it high. Clearing ``ACT_EN`` leaves pending activations
-in place, so they still take place and count, and only a compute reset clears them.
+``f``), or that comes with ``ACT_EN`` at 0, has no effect on this instance (it is still forwarded on ``frm_out``). The
+chip drives the strobe as a single-cycle pulse, with strobes at least 64 cycles apart. A strobe can then arrive before
+the activation of the one before it, when ``d`` is near 63 and that activation waits for a symbol slot, which is why a
+second place is needed. A strobe held high counts as a strobe at each edge that samples it high. Clearing ``ACT_EN``
+leaves pending activations in place, so they still take place and count, and only a compute reset clears them.
 
 Pending activations take place in the order of their strobes. An activation takes place at edge ``A``, the first edge
 at or after its due edge that is later than the edge of the activation before it and does not lie within
-``k + 2 .. k + 4`` for any accepted symbol's edge ``k``. Since accepted symbols are at least four cycles apart, an
-activation waits at most three edges for a symbol slot, and with strobes at least 64 cycles apart and a fixed ``d``
-two activations are at least 61 edges apart. Symbols accepted at edges up to ``A - 5`` use the old active bank and symbols accepted from edge ``A - 1`` on
-use the new one, so no symbol is computed with coefficients from both banks. At edge ``A``, with every right-hand
-side taken as it stood just before ``A``:
+``k + 2 .. k + 4`` for any accepted symbol's edge ``k``. Since accepted symbols are at least four cycles apart, an activation waits
+at most three edges for a symbol slot, and with strobes at least 64 cycles apart and a fixed ``d`` two activations are
+at least 61 edges apart. Symbols accepted at edges up to ``A - 5`` use the old active bank and symbols accepted from
+edge ``A - 1`` on use the new one, so no symbol is computed with coefficients from both banks. At edge ``A``, with
+every right-hand side taken as it stood just before ``A``:
 
 #. the active bank is loaded from the staged bank
 #. the activation count increments (16 bits, wrapping) to its new value ``N``

@@ -553,6 +553,56 @@ later run with it.
      - 13,393 after six passes
      -
      - ``frame_count_eco.rst``
+   * - first layouts of the 32-bit chain and activation queue (75a4682), ``make handoff``
+     - asap7
+     - GDS, sign-off FAIL (clocks: clock-pin slew 74.8 ps of 60 on ``rst_bank0``)
+     - +19.3 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 6,653 um2
+     - ``release_1_2.rst``
+   * - first layouts of the 32-bit chain and activation queue (75a4682), ``make handoff``
+     - ihp
+     - GDS, SIGNOFF PASS
+     - +0.234 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 642,996 um2
+     - ``release_1_2.rst``
+   * - release 1.2, development build of 69516d0, ``make signoff-asap7 RELEASE=1``
+     - asap7
+     - GDS, SIGNOFF PASS (release)
+     - +17.3 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 6,653 um2
+     - ``release_1_2.rst``
+   * - release 1.2, clean checkout of e0aeb56 then 69516d0, ``make -j2 signoff RELEASE=1``
+     - ihp
+     - GDS, SIGNOFF PASS (release)
+     - +0.234 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 642,996 um2
+     - ``release_1_2.rst``
+   * - release 1.2, clean checkout of e0aeb56 then 69516d0, ``make -j2 signoff RELEASE=1``
+     - asap7
+     - GDS, views being built when stopped (ECO and final databases equal to the development build's)
+     -
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``release_1_2.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,
 postcursor, frame control, core registers), are ``glendive_asap7_placed.png`` and

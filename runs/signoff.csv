@@ -19,17 +19,17 @@ glendive_asap7,wire_length_um,218422
 glendive_ihp,bench_idle_from_ns,16403
 glendive_ihp,bench_idle_to_ns,46523
 glendive_ihp,bench_symbol_cycles,4
-glendive_ihp,cell_area_um2,637148
-glendive_ihp,core_area_um2,988530
-glendive_ihp,die_area_um2,1.02079e+06
+glendive_ihp,cell_area_um2,642996
+glendive_ihp,core_area_um2,998936
+glendive_ihp,die_area_um2,1.03162e+06
 glendive_ihp,excepted_endpoints,334
 glendive_ihp,exceptions,16
-glendive_ihp,hold_slack_ns,0.055453
+glendive_ihp,hold_slack_ns,0.047822
 glendive_ihp,max_delays_ns,44.072
 glendive_ihp,period_ns,6.024
-glendive_ihp,power_mw,66.1738
-glendive_ihp,setup_slack_ns,0.261873
-glendive_ihp,synth_cells,37298
+glendive_ihp,power_mw,66.5924
+glendive_ihp,setup_slack_ns,0.233968
+glendive_ihp,synth_cells,37236
 glendive_ihp,throughput_mbaud,41.5007
-glendive_ihp,timed_endpoints,17225
-glendive_ihp,wire_length_um,1.59338e+06
+glendive_ihp,timed_endpoints,17405
+glendive_ihp,wire_length_um,1.62055e+06

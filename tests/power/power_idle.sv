@@ -60,7 +60,7 @@ module power_idle;
     void'($value$plusargs("upstream_reports=%d", upstream_reports));
     if (act_frame_cycles != 0 && act_frame_cycles < 64) $fatal(1, "act_frame_cycles %0d below 64", act_frame_cycles);
     if (upstream_reports < 0 || upstream_reports > 15 ||
-        (upstream_reports != 0 && act_frame_cycles < 13 * (upstream_reports + 1) + 16))
+        (upstream_reports != 0 && act_frame_cycles < 7 * (upstream_reports + 1) + 8))
       $fatal(1, "upstream_reports %0d does not fit a frame of %0d cycles", upstream_reports, act_frame_cycles);
     fork
       forever #(clk_ns / 2.0) clk = ~clk;

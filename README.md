@@ -14,100 +14,110 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ![ASAP7 level, final layout](runs/glendive_asap7_final.png)
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds `FRAME_COUNT` (0x028), a read-only count of the frame strobes that an instance samples, so that
-firmware can check a standby instance (`doc/interface.rst`, *Frame count*). It is built as a functional ECO on
-release 1.1's layouts, which the chip floorplans keep: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of
-the sources in `build/eco/src/`, the ECO stages (`flow/eco_*.tcl`) patch the changed cones into release 1.1's final
-database of each product, and `signoff/glendive_KIT_eco.toml` signs the result off with the locked limits, a
-`[frozen]` table against release 1.1 and the ECO's own goals (`runs/release_1_2_eco.rst`). `make signoff` now signs
-off these ECO levels, after building release 1.1's databases; `make signoff-base` signs off release 1.1's own
-layouts. Release 1.1's databases still come out as before: a fresh clone of 4c046b1 rebuilt all 11 IHP stage
-databases byte for byte those of the release 1.1 run, and every ASAP7 base stage has the same scripts and settings
-as that run (the ASAP7 rebuild was not run). Release 1.2 is not released yet: no ECO layout is routed clean, because
-copying the changed cones whole rebuilds the register file's read multiplexer and sends 3,146 nets (IHP) and 7,984
-(ASAP7) across the die again through release 1.1's routing, so no ECO level has reached SIGNOFF PASS and no
-clean-checkout run of release 1.2 has been made (see *What is closed and what is open*). Release 1.1 is rebuilt from
-its own commit c219c6c with `make signoff RELEASE=1`, or from later commits with `make signoff-base RELEASE=1`,
-which runs the same configurations, and release 1.0 from e1b77c1.
+Release 1.2 is commit 69516d0. Both products reached SIGNOFF PASS with the release bars on its layouts, IHP in the
+clean-checkout release run and ASAP7 in the development build of the same commit, whose databases the release run
+reproduced byte for byte up to the final layout (see below). It mends the faults of release 1.1's frame control and
+build that the project's issue on lost reports and activations named:
 
-## Release 1.1
+* The report chain carries 32-bit transfers, and a report is seven of them (the tag, then one postcursor tap a
+  transfer), so the last of an eight-high ASAP7 column sends every report before the next activation at strobes 64
+  cycles apart. With 16-bit words it needed 104 cycles and dropped or delayed reports.
+* Frame control queues up to two activations, so a strobe that arrives before the previous activation (`ACT_DELAY`
+  near 63, activation deferred to a symbol slot) makes its own activation instead of being ignored.
+* `make signoff` exits with the status of its checks again. The frame count ECO's Makefile macro ended every run with
+  status 2, because `exit $$status` reached the shell, which read `$$` as its own process number.
 
-Release 1.1 is commit c219c6c, signed off for both products. It adds two root clock gates, one for frame control's
-report register and one for the compute side of the register interface, which cut the idle power of both products
-(specification, *Clock gating*, and `runs/idle_gating.rst`). The function at every port and register is that of
-release 1.0, and the testbench is the same. `make signoff RELEASE=1` in a fresh clone of c219c6c, with an empty
-`build/`, rebuilt both levels from the RTL to GDS, views and the hand-off packages, ran the whole
-`signoff run --release` of each level, the idle run with its goals and the own checks in 2 h 16 min, and exited
-with status 0 (`runs/release_1_1.rst`). Both levels ended in SIGNOFF PASS with the release bars, the lock and the
-record compared (ASAP7 28 groups, IHP 29), both idle runs passed their goals, and every own check passed. An earlier
-release run, of cef0633, signed IHP off but missed one ASAP7 slew item (0.351 ns of 0.32 ns on a `scan_out` net);
-commit 458b55d raised the ASAP7 ECO's slew margin from 10% to 20%, which buffers that net. The IHP layout of
-c219c6c is byte for byte that of cef0633. The commits after c219c6c change no RTL, flow, constraint, bench or
-sign-off configuration; they add the idle-power cases (`make power-cases`) and the records.
+The ports keep their names, but `rpt_in_data` and `rpt_out_data` are 32 bits wide, so the LEF has 39 pins on the
+north and south edges instead of 23 and the chip floorplan must take them (`doc/integration.rst`). The bench's
+`chain` and `activation` runs check a full column of each product at the closest strobe spacing and `ACT_DELAY` 56 to
+63 at spacings of 64 to 67 cycles; both fail on release 1.1's RTL and pass on 1.2's (`tb/README`). The change was
+reviewed before layout (sixth table of `doc/design_review.rst`).
 
-Release 1.0 is commit e1b77c1 (`runs/release_1_0.rst`). Its RTL, scripts and configuration rebuild it: clone the
-repository, check out e1b77c1 and run `make signoff RELEASE=1` with an empty `build/`. A fresh clone of e1b77c1,
-on the tools installed when release 1.1 was made, passed `make ci` and rebuilt both levels to GDS with `make final`,
-with every stage's database byte for byte that of release 1.0's run; its views, sign-off and own checks were not
-run again (`runs/release_1_1.rst`, *Release 1.0 rebuilt from its commit*).
+The release run is recorded in `runs/release_1_2.rst`. A fresh clone checked out at e0aeb56 built both levels from an
+empty `build/` until the kernel's out-of-memory killer stopped its ASAP7 route, which shared the machine with a
+development build. Checked out at 69516d0, whose flow inputs differ only in the ECO stage's fix, `make -j2 signoff
+RELEASE=1` kept the stage databases whose inputs had not changed and built the rest. IHP reached SIGNOFF PASS with
+the release bars (29 groups, the lock and the record compared), passed its idle goals and every own check. Every
+ASAP7 stage database that the release run had written when this README was written is byte for byte that of the
+development build, whose ASAP7 layout of 69516d0 reached SIGNOFF PASS with the release bars (28 groups), passed its
+idle goals and every own check. The release run's own ASAP7 sign-off, idle run and own checks did not finish before this commit: its ECO and final
+databases, final DEF and netlist were written and are byte for byte those of the development build, and it was
+building the views.
+
+The frame count ECO (`FRAME_COUNT` on release 1.1's layouts) was deferred before its layouts were routed clean and is
+not part of release 1.2. Its patches, stages and configurations stay in the tree outside the build and CI
+(`eco/README`) and run at commit e40af7b (`runs/frame_count_eco.rst`).
+
+Release 1.1 is commit c219c6c (`runs/release_1_1.rst`) and release 1.0 is e1b77c1 (`runs/release_1_0.rst`). Each is
+rebuilt from its own commit: clone the repository, check it out and run `make signoff RELEASE=1` with an empty
+`build/`.
 
 ## Targets and results
 
-The figures come from the release 1.1 run at c219c6c. Release 1.0's figures are in `runs/release_1_0.rst`. Slack is
-at the slow corner with 5% derates and 3% setup uncertainty, and parasitics are extracted from the final layout.
+The figures come from the release 1.2 layouts of 69516d0 (`runs/release_1_2.rst`): IHP's from the clean-checkout
+release run, ASAP7's from the whole sign-off with the release bars of the development build, whose stage databases
+are byte for byte those of the release run. Release 1.1's are in `runs/release_1_1.rst`. Slack is at the slow corner
+with 5% derates and 3% setup uncertainty, and parasitics are extracted from the final layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
 |---|---|---|---|---|
 | throughput (`FIGURE symbol_cycles`) | 4 cycles, 250 Mbaud | 4, 250 Mbaud | 4 cycles, 41.5 Mbaud | 4, 41.5 Mbaud |
-| setup slack, func, slow corner | 0 | +30.2 ps | 0 | +0.262 ns |
-| hold slack, worst mode and corner | 0 | +5.7 ps (FF) | 0 | +55.5 ps (fast) |
-| clk insertion delay, slow corner (`check_clock`) | 350 ps | 291.2 ps | 2.7 ns | 2.012 ns |
-| clk skew, slow corner (`check_clock`) | 80 ps | 28.3 ps | 0.6 ns | 0.512 ns |
-| port registers from the mean arrival (`check_clock`) | 40 ps | 17.4 ps | 250 ps | 87 ps |
-| SLVT share of cells (`check_vt`) | 25% | 23.7% | | one flavour |
-| idle power over workload power, sign-off command (`idle` run) | 15% | 6.18% (1.211 of 19.60 mW) | 15% | 7.85% (5.19 of 66.17 mW) |
-| idle power over workload power (`check_power_ratio`, duty 1/2) | 15% | 5.23% | 15% | 7.22% |
-| static IR drop per rail (sign-off) | 3% | 0.41% | 3% | 0.088% |
-| slew, worst pin at the slow corner (sign-off) | 0.32 ns | 0.278 ns | Liberty limits | passing |
+| setup slack, func, slow corner | 0 | +17.3 ps | 0 | +0.234 ns |
+| hold slack, worst mode and corner | 0 | +5.3 ps (FF) | 0 | +47.8 ps (fast) |
+| clk insertion delay, slow corner (`check_clock`) | 350 ps | 291.6 ps | 2.7 ns | 1.973 ns |
+| clk skew, slow corner (`check_clock`) | 80 ps | 39.4 ps | 0.6 ns | 0.508 ns |
+| port registers from the mean arrival (`check_clock`) | 40 ps | 13.9 ps | 250 ps | 130 ps |
+| clock-pin slew at the typical corner (sign-off) | 60 ps | passing | 150 ps | passing |
+| SLVT share of cells (`check_vt`) | 25% | 23.9% | | one flavour |
+| idle power over workload power, sign-off command (`idle` run) | 15% | 6.57% (1.292 of 19.65 mW) | 15% | 8.19% (5.45 of 66.59 mW) |
+| idle power over workload power (`check_power_ratio`, duty 1/2) | 15% | 5.59% | 15% | 7.48% |
+| static IR drop per rail (sign-off) | 3% | 0.41% | 3% | 0.094% |
+| slew, worst pin at the slow corner (sign-off) | 0.32 ns | 0.257 ns | Liberty limits | passing |
 | routing, antennas, DRC, LVS (sign-off) | clean | clean | clean | clean |
-| Liberty views at the SDC's point, every corner and mode (`check_liberty`) | 5 ps | 0.5 ps | 50 ps | 0.6 ps |
-| Liberty views in an abutted pair and behind a weak driver (`check-liberty-use`) | 5 ps | 0.7 ps, 1.6 ps | 50 ps | 1.2 ps, 2.3 ps |
-| die, 2:1 (bound of the locked limits) | 11,600 um2 | 150.12 x 75.06 um, 11,268 um2 | 1,035,000 um2 | 1428.84 x 714.42 um, 1,020,792 um2 |
-| utilization after global placement (`check_floorplan`) | 58% | 59.5% | 58% | 58.7% |
-| cells at synthesis (planned) | 46,000 | 50,533 | 29,000 | 37,298 |
-| cell area of the final layout | | 6,638 um2 | | 637,148 um2 |
+| Liberty views at the SDC's point, every corner and mode (`check_liberty`) | 5 ps | 0.4 ps | 50 ps | 0.7 ps |
+| Liberty views in an abutted pair and behind a weak driver (`check-liberty-use`) | 5 ps | 0.7 ps, 1.2 ps | 50 ps | 0.5 ps, 2.4 ps |
+| die, 2:1 (bound of the locked limits) | 11,600 um2 | 150.12 x 75.06 um, 11,268 um2 | 1,035,000 um2 | 1436.40 x 718.20 um, 1,031,622 um2 |
+| utilization after global placement (`check_floorplan`) | 58% | 59.6% | 58% | 58.7% |
+| cells at synthesis (planned) | 46,000 | 50,356 | 29,000 | 37,236 |
+| cell area of the final layout | | 6,653 um2 | | 642,996 um2 |
 | line and branch coverage | 90% | 99.9%, 98.0% | 90% | 99.9%, 98.0% |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 19 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 27, 18 |
 
-Release 1.1's own targets for the change, held as goals in the idle and whole configurations:
+The goals that release 1.1 set stay in the idle and whole configurations and hold for release 1.2:
 
 | goal | ASAP7 | ASAP7 measured | IHP | IHP measured |
 |---|---|---|---|---|
-| idle power, sign-off command, typical corner | 2.280 mW (release 1.0) | 1.211 mW | 8.45 mW | 5.19 mW (10.51 in 1.0) |
-| idle over the same layout's workload power | 11.06% (release 1.0) | 6.18% | 12.0% | 7.85% |
-| workload power | 20.82 mW (1% over 1.0) | 19.60 mW (20.62 in 1.0) | 71.33 mW (1% over 1.0) | 66.17 mW (70.63 in 1.0) |
+| idle power, sign-off command, typical corner | 2.280 mW | 1.292 mW (1.211 in 1.1) | 8.45 mW | 5.45 mW (5.19 in 1.1) |
+| idle over the same layout's workload power | 11.06% | 6.57% | 12.0% | 8.19% |
+| workload power | 20.82 mW | 19.65 mW (19.60 in 1.1) | 71.33 mW | 66.59 mW (66.17 in 1.1) |
 
 Hold is the sign-off command's worst over both modes and every corner. The clock rows are the project's own
-measure over every register of `clk` at each corner, on the final database with the view corner's SPEF. No SDC
-sets a transition limit on clock paths, so the own clock-slew measure does not apply.
+measure over every register of `clk` at each corner, on the final database with the view corner's SPEF. The
+clock-pin slew row is the sign-off command's own limit, which the first ASAP7 layout of release 1.2 missed on one
+register (74.8 ps).
 
 ## What is closed and what is open
 
 Closed:
 
-* Release 1.1 (c219c6c) signs off both products from a clean checkout in one `make` (`runs/release_1_1.rst`).
-  Release 1.0 (e1b77c1) is recorded in `runs/release_1_0.rst`.
-* Idle power is cut by gating the registers that hold still in idle: IHP's idle power fell from 10.51 to 5.19 mW and
-  its ratio from 14.88% to 7.85%, and ASAP7's from 2.280 to 1.211 mW (`runs/idle_gating.rst`, with the
-  before-and-after figures by unit). The change was reviewed before the RTL (fourth table of
-  `doc/design_review.rst`), and four planted faults in the new enables each fail a bench run.
-* Idle power in three more cases, measured by the project's own check on the release 1.1 layouts (`make
-  power-cases`; integration notes, *Power*; `runs/release_1_1.rst`): with `hclk` held low, 0.965 mW on ASAP7 and
-  4.503 mW on IHP; with `ACT_EN` high and a frame strobe every 64 cycles, 1.279 mW and 5.731 mW; as the last
-  instance of a full column, forwarding the reports of the instances above it, 1.740 mW (a strobe every 128 cycles)
-  and 6.447 mW; against 1.064 mW and 4.901 mW for the sign-off idle case.
+* Release 1.2 (69516d0) is signed off on both products (`runs/release_1_2.rst`; *Release 1.2* above says on which builds). Release 1.1 (c219c6c,
+  `runs/release_1_1.rst`) and release 1.0 (e1b77c1, `runs/release_1_0.rst`) are recorded.
+* Reports and activations at every strobe spacing that the specification allows: a full column of each product
+  (eight on ASAP7, two on IHP) at strobes 64 cycles apart sends every report whole, in order and before the
+  activation that its tag names, and `ACT_DELAY` 56 to 63 at spacings of 64 to 67 cycles makes one activation a
+  strobe, with and without symbols (bench runs `chain` and `activation`, both failing on release 1.1's RTL). The
+  smallest margin on ASAP7 is 5 edges between the last transfer of the column's last instance and the next
+  activation, as the specification derives.
+* `make signoff` exits 0 only when every level and check passes; the release run's exit status is in its record.
+* Idle power is cut by gating the registers that hold still in idle (release 1.1, `runs/idle_gating.rst`). The
+  sign-off idle run of release 1.2 reads 1.292 mW on ASAP7 (6.57% of the workload) and 5.45 mW on IHP (8.19%).
+* Idle power in three more cases, measured by the project's own check (`make power-cases`; integration notes,
+  *Power*): with `hclk` held low, 1.042 mW on ASAP7 and 4.711 mW on IHP; with `ACT_EN` high and a frame strobe
+  every 64 cycles, 1.270 mW and 5.650 mW; as the last instance of a full column, forwarding the reports of the
+  instances above it at strobes 64 cycles apart, 1.893 mW (9.28%) and 6.105 mW (8.94%); against 1.141 mW and
+  5.107 mW for the sign-off idle case.
 * The Liberty views agree with the layout at the SDC's point and where a chip uses them: in place of either instance
   of an abutted pair and at the west and east ports behind the kit's smallest buffer with four times the load, every
   corner and mode (`make check-liberty`, `make check-liberty-use`).
@@ -117,32 +127,38 @@ Closed:
   test pins.
 * The bench's twelve runs include the `RX_OVERRUNS` saturation, the `ACT_COUNT` wrap, the `test_mode` reset bypass
   and the idle run, each seen to fail on a planted fault in `tests/cases/bad/rtl/`.
-* `make ci` passed in a fresh clone with an empty HOME on cef0633 (24 minutes beside the release run), on e8702d7
-  (8 minutes) and on 9345b8f (9 minutes).
+* `make ci` passed in a fresh clone with an empty HOME on e0aeb56 in about 20 minutes, beside two layout runs.
 
 Open:
 
-* Release 1.2 (`FRAME_COUNT`, a functional ECO on release 1.1's layouts) is not signed off. Its patches, review,
-  bench checks, ECO stages and sign-off configurations have landed, and the bench passes on the patched sources at
-  both levels with coverage and mutants (lock, design, bench, coverage, mutants). The ECO layouts have not yet
-  reached SIGNOFF PASS: the first ECO runs and what each decided are in `runs/release_1_2_eco.rst`, with the state of
-  the last one. No clean-checkout run of release 1.2 has been made.
+* The clean-checkout release run of 69516d0 did not finish its ASAP7 half before this commit (views, whole sign-off,
+  idle run and own checks). Its databases up to the final layout equal the development build's, which passed all of
+  them. The clean run also started at e0aeb56 and moved to 69516d0 after the out-of-memory stop, so no single run
+  built release 1.2 from an empty `build/` at one commit.
+* The chain run plays the column one place at a time through the bench's one instance, since the sign-off takes the
+  design once; an instance takes nothing else from its neighbours, but eight instances side by side were not
+  simulated, and the shared bus of such a column was not exercised.
+* No bench run clears `ACT_EN` with two activations pending; the review's simulation did (sixth review table, row 56).
+* The AHB-Lite slave is stated for `hclk` up to the frequency of `clk`. With `hclk` 2 to 4 times faster than
+  `clk`, a simulation outside the bench showed a short `hresetn` pulse during a compute access letting the abandoned
+  access's acknowledge end the next transfer (a read returned another register's value). Neither product runs
+  `hclk` faster than `clk`, and the design was not changed.
 * The bench cannot see three terms of the register gate's enable (the bridge's decode, act and capture stages),
   because the synchronized request covers them in every order of events that the two synchronizers allow. A bridge
   without the decode term passed every bench run. The terms are kept so that the register file never acts on a
   stale decode.
 * Surviving mutants, none of which changes anything the ports can show: the fabric-reset synchronizer stuck at 1
   (the specification leaves free whether an access taken before `hresetn` commits), the fabric-running term of
-  the bridge's start condition stuck at 1 (redundant, since the copy it enables is loaded again before use), and on
-  IHP a loop bound of a delay-line reset (visible only after a reset shorter than its minimum). No better test was
-  found for them, and the bench is locked for release 1.1.
-* On ASAP7 the ECO's incremental route stops once on a pin it finds no access to (DRT-1231,
-  `u_lms/old_i3[15]`'s scan enable), on a net the ECO did not touch. The stage routes that net again and goes on,
-  but the route then ends with 204 spacing violations between clock nets with a non-default rule and the rails,
-  which the sign-off router check (held to the LEF's spacing) and the DRC deck pass. They come from that route
-  rerouting clock trunks in the south-west corner beside its buffers, and a trial outside the flow cleared them by
-  routing the 49 clock nets with a rule there again, moving no cell (`runs/release_1_2_eco.rst`). The release 1.2
-  ECO's routing step now takes those nets' wires off before its route, but no ECO route has run with it yet.
+  the bridge's start condition stuck at 1 (redundant, since the copy it enables is loaded again before use), on IHP
+  a constant of a delay-line reset loop (visible only after a reset shorter than its minimum), and on IHP the report
+  register loading the postcursor taps instead of zero during a compute reset (the accumulators are reset on the same
+  edges, so the register holds zero once any legal reset is over). No test that could catch them was found.
+* On ASAP7 the closure ECO's incremental route stops once on a pin that it finds no access to (DRT-1231, a bank
+  register's input, on a net that the ECO did not touch), routes that net again and ends with 170 spacing
+  violations between clock nets with a non-default rule and the rails, which the sign-off router check (held to the
+  LEF's spacing) and the DRC deck pass. Release 1.1 ended with 204 of the same kind; a trial on its layout cleared
+  them by routing those clock nets again (`runs/frame_count_eco.rst`), which the flow does not do.
+* The frame count ECO was deferred (`eco/README`); release 1.2 has no `FRAME_COUNT`.
 * The flow stacks the root gates beside the clock pin before the tree is built, but in the built tree each stands
   near its registers. The idle figures are measured on that tree.
 * `make check-stack` leaves out the instances' own wire on the nets that join them. The flat pair inside
@@ -164,13 +180,11 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, lock, design and bench on both ECO levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants on both levels, the flow through global placement, `signoff run --early` on each placed database and the floorplan check (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages for both levels, or one with `KIT=asap7` or `KIT=ihp`; `final` ends with the GDS |
 | `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF (with antenna figures on IHP), netlist, constraints of each mode, SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make handoff` | the hand-off package of each product in `build/handoff/glendive_KIT/`, with `MANIFEST.txt` naming the commit |
-| `make signoff` | release 1.2: each product's release 1.1 databases, the ECO on them and its hand-off package, then the whole `signoff run` of the ECO configuration, the idle power and the project's own checks (`make ECO=1 own-checks`); `RELEASE=1` applies the release bars |
-| `make signoff-base` | the same for release 1.1's own layouts and configurations |
-| `make ECO=1 KIT=asap7 final` (or `handoff`, `own-checks`, `image`) | the ECO level of one product in `build/KIT_eco/`: patched sources, resynthesis, the changed cones, patch, placement and route of the ECO, then the final database and GDS; `make eco-src` only applies the patches |
+| `make signoff` | each product's layout and hand-off package, then the whole `signoff run`, the idle power and the project's own checks (`make own-checks`); exits 0 only when every one passes; `RELEASE=1` applies the release bars |
 | `make power-cases` | the own idle-power check in three more cases on the final layout: `hclk` held low, `ACT_EN` high with a strobe every 64 cycles, and the last instance of a full column (not part of `make signoff`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
