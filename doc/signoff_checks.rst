@@ -138,8 +138,7 @@ A copy of the stimulus with the strobe loop one cycle too long (as first written
 apart, not 64``, and a copy that never raised ``rpt_in_valid``, given ``+upstream_reports=1``, failed with
 ``the idle run with upstream reports forwarded none``. The stimulus also stops when the upstream reports and the
 instance's own seven transfers do not fit a frame (``7(U + 1) + 8`` cycles, which the eight-high ASAP7 column meets
-at 64), as its first run on the ASAP7 layout of release 1.2 did while the check still counted thirteen words a
-report. The figures of the release 1.2 layouts are in the run record *Release 1.2* and the integration notes.
+at 64). The figures of the release 1.2 layouts are in the run record *Release 1.2* and the integration notes.
 
 Idle power from the sign-off command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

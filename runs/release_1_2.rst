@@ -84,9 +84,9 @@ ran the same ``make signoff-asap7 RELEASE=1`` in the project's checkout::
 The same target then ran the idle run and every own check of ASAP7, all passing: ``check_clock`` (291.6 ps insertion,
 39.4 ps skew, port registers within 13.9 ps), ``check_vt`` (23.9% SLVT), ``scan_shift``, ``check_power_ratio``
 (5.59%), ``reset_4state``, the floorplan check (59.6%), and ``check_liberty``, ``check_stack`` and
-``check_liberty_pair`` at every corner and mode. ``make`` exited with status 0, the status that the recipe returns once every check has passed. Its views were built in the
-project's checkout while documents there had uncommitted edits, so ``built_from.txt`` names 69516d0 with uncommitted
-changes; no flow input was among them.
+``check_liberty_pair`` at every corner and mode. ``make`` exited with status 0, the status that the recipe returns
+once every check has passed. Its views were built in the project's checkout while documents there had uncommitted
+edits, so ``built_from.txt`` names 69516d0 with uncommitted changes; no flow input was among them.
 
 ``make power-cases`` on the same ASAP7 layout stopped on its last case with ``upstream_reports 7 does not fit a frame
 of 64 cycles``: the idle stimulus's guard still counted thirteen words a report. With the guard at ``7(U + 1) + 8``

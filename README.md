@@ -18,8 +18,8 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 Release 1.2 is commit 69516d0. Both products reached SIGNOFF PASS with the release bars on its layouts, IHP in the
 clean-checkout release run and ASAP7 in the development build of the same commit, whose databases the release run
-reproduced byte for byte up to the final layout (see below). It mends the faults of release 1.1's frame control and
-build that the project's issue on lost reports and activations named:
+reproduced byte for byte up to the final layout (see below). It mends three faults of release 1.1's frame control and
+build:
 
 * The report chain carries 32-bit transfers, and a report is seven of them (the tag, then one postcursor tap a
   transfer), so the last of an eight-high ASAP7 column sends every report before the next activation at strobes 64
@@ -38,13 +38,13 @@ reviewed before layout (sixth table of `doc/design_review.rst`).
 The release run is recorded in `runs/release_1_2.rst`. A fresh clone checked out at e0aeb56 built both levels from an
 empty `build/` until the kernel's out-of-memory killer stopped its ASAP7 route, which shared the machine with a
 development build. Checked out at 69516d0, whose flow inputs differ only in the ECO stage's fix, `make -j2 signoff
-RELEASE=1` kept the stage databases whose inputs had not changed and built the rest. IHP reached SIGNOFF PASS with
-the release bars (29 groups, the lock and the record compared), passed its idle goals and every own check. Every
-ASAP7 stage database that the release run had written when this README was written is byte for byte that of the
-development build, whose ASAP7 layout of 69516d0 reached SIGNOFF PASS with the release bars (28 groups), passed its
-idle goals and every own check. The release run's own ASAP7 sign-off, idle run and own checks did not finish before this commit: its ECO and final
-databases, final DEF and netlist were written and are byte for byte those of the development build, and it was
-building the views.
+RELEASE=1` kept the stage databases whose inputs had not changed and built the rest. IHP reached SIGNOFF PASS with the
+release bars (29 groups, the lock and the record compared), passed its idle goals and every own check. Every ASAP7
+stage database that the release run had written when this README was written is byte for byte that of the development
+build, whose ASAP7 layout of 69516d0 reached SIGNOFF PASS with the release bars (28 groups), passed its idle goals and
+every own check. The release run's own ASAP7 sign-off, idle run and own checks did not finish before this commit: its
+ECO and final databases, final DEF and netlist were written and are byte for byte those of the development build, and
+it was building the views.
 
 The frame count ECO (`FRAME_COUNT` on release 1.1's layouts) was deferred before its layouts were routed clean and is
 not part of release 1.2. Its patches, stages and configurations stay in the tree outside the build and CI
