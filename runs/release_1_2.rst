@@ -185,10 +185,10 @@ The IHP die grows by 1.1% with the 37 new registers and 32 chain pins, since ``C
 synthesized area, while the ASAP7 die stays at the same rounded size. ASAP7's setup slack is 13 ps less than in 1.1
 and still positive. Its worst paths at the slow corner run from the register file's address decode
 (``u_regs/offset[4]``) to bank 0's shadow registers (+17.3 ps), then within the LMS engine, the postcursor estimator
-and the bridge (+26 to +28 ps); none runs through frame control. Mutants are drawn afresh for each RTL. The IHP survivors are the register gate's enable stuck at 1 (only
-power can show it), the fabric-reset synchronizer, the bridge's fabric-running term, a delay-line reset loop's
-constant and the report register's reset (it loads the postcursor taps, which are reset on the same edges); the
-ASAP7 survivors are the first and third of these.
+and the bridge (+26 to +28 ps); none runs through frame control. Mutants are drawn afresh for each RTL. The IHP
+survivors are the register gate's enable stuck at 1 (only power can show it), the fabric-reset synchronizer, the
+bridge's fabric-running term, a delay-line reset loop's constant and the report register's reset (it loads the
+postcursor taps, which are reset on the same edges); the ASAP7 survivors are the first and third of these.
 
 The ASAP7 closure ECO's route stopped once on DRT-1231 (``u_bank0/g_group[1].active[1][35]``'s data input, net
 ``u_bank0/_0987_``, which the ECO did not touch), routed that net again and ended with 170 violations of the
