@@ -595,8 +595,8 @@ later run with it.
      - ``release_1_2.rst``
    * - release 1.2, clean checkout of e0aeb56 then 69516d0, ``make -j2 signoff RELEASE=1``
      - asap7
-     - GDS, views being built when stopped (ECO and final databases equal to the development build's)
-     -
+     - GDS, SIGNOFF PASS (release); idle run and own checks unfinished at the commit
+     - +17.3 ps
      - 
      - 
      - 0

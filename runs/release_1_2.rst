@@ -58,8 +58,9 @@ ran from 16:01. Make kept every stage database whose inputs had not changed (ASA
 detailed route), routed ASAP7, ran both levels' ECO stage again and went on to GDS, views, the hand-off packages, the
 whole ``signoff run --release`` of each level, the idle runs and the own checks.
 
-The ASAP7 half of that run had written its GDS and was building its views when this record was written, so its own
-sign-off, idle run and own checks had not run, and the run has no exit status here. Its ECO and final
+The ASAP7 half of that run then built its views and hand-off package and reached SIGNOFF PASS with the release bars
+(28 groups, the lock and the record compared); its idle run and own checks were still running when this record was
+written, so the run has no exit status here. Its ECO and final
 databases are byte for byte those of the development build below, which was signed off in full.
 
 Every stage database of the clone that was compared is byte for byte that of the development build in the project's

@@ -42,9 +42,8 @@ RELEASE=1` kept the stage databases whose inputs had not changed and built the r
 release bars (29 groups, the lock and the record compared), passed its idle goals and every own check. Every ASAP7
 stage database that the release run had written when this README was written is byte for byte that of the development
 build, whose ASAP7 layout of 69516d0 reached SIGNOFF PASS with the release bars (28 groups), passed its idle goals and
-every own check. The release run's own ASAP7 sign-off, idle run and own checks did not finish before this commit: its
-ECO and final databases, final DEF and netlist were written and are byte for byte those of the development build, and
-it was building the views.
+every own check. In the release run itself ASAP7 then reached SIGNOFF PASS with the release bars (28 groups, the lock and the record
+compared); its idle run and own checks had not finished at this commit.
 
 The frame count ECO (`FRAME_COUNT` on release 1.1's layouts) was deferred before its layouts were routed clean and is
 not part of release 1.2. Its patches, stages and configurations stay in the tree outside the build and CI
@@ -131,8 +130,8 @@ Closed:
 
 Open:
 
-* The clean-checkout release run of 69516d0 did not finish its ASAP7 half before this commit (views, whole sign-off,
-  idle run and own checks). Its databases up to the final layout equal the development build's, which passed all of
+* The clean-checkout release run of 69516d0 did not finish its ASAP7 idle run and own checks before this commit (its
+  whole sign-off passed with the release bars). Its databases up to the final layout equal the development build's, which passed all of
   them. The clean run also started at e0aeb56 and moved to 69516d0 after the out-of-memory stop, so no single run
   built release 1.2 from an empty `build/` at one commit.
 * The chain run plays the column one place at a time through the bench's one instance, since the sign-off takes the
