@@ -43,7 +43,8 @@ $(addprefix signoff-,$(KITS)): signoff-%: handoff/%
 	$(MAKE) --no-print-directory KIT=$* own-checks || status=1; \
 	exit $$status
 
-# The test command: function checks while both levels are placed, then the early sign-off and the floorplan check
+# The test command: function checks and the column bench while both levels are placed, then the early sign-off and
+# the floorplan check
 .PHONY: ci
 ci:
 	@mkdir -p build/ci
@@ -51,6 +52,7 @@ ci:
 	status=0; \
 	for kit in $(KITS); do \
 	  signoff run signoff/glendive_$$kit.toml --only lock,design,bench,coverage,mutants --out build/ci/$$kit || status=1; \
+	  scripts/column_sim $$kit || status=1; \
 	done; \
 	wait $$flow || { tail -40 build/ci/flow.log; status=1; }; \
 	exit $$status
@@ -346,3 +348,10 @@ runs/glendive_$(KIT)_final.png: $(BUILD_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=final $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1 < /dev/null
 
 endif
+
+# Eight-high ASAP7 and two-high IHP columns in RTL simulation, both products whatever KIT names
+.PHONY: column
+column:
+	status=0; \
+	for kit in $(KITS); do scripts/column_sim $$kit || status=1; done; \
+	exit $$status

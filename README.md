@@ -107,8 +107,9 @@ Closed:
   (eight on ASAP7, two on IHP) at strobes 64 cycles apart sends every report whole, in order and before the
   activation that its tag names, and `ACT_DELAY` 56 to 63 at spacings of 64 to 67 cycles makes one activation a
   strobe, with and without symbols (bench runs `chain` and `activation`, both failing on release 1.1's RTL). The
-  smallest margin on ASAP7 is 5 edges between the last transfer of the column's last instance and the next
-  activation, as the specification derives.
+  column bench plays the same column with every instance at once, chained and on one bus, and fails on release
+  1.1's ASAP7 RTL (36 of 96 reports dropped). The smallest margin on ASAP7 is 5 edges between the last transfer of
+  the column's last instance and the next activation in both benches, as the specification derives.
 * `make signoff` exits 0 only when every level and check passes; the release run's exit status is in its record.
 * Idle power is cut by gating the registers that hold still in idle (release 1.1, `runs/idle_gating.rst`). The
   sign-off idle run of release 1.2 reads 1.292 mW on ASAP7 (6.57% of the workload) and 5.45 mW on IHP (8.19%).
@@ -134,9 +135,11 @@ Open:
   whole sign-off passed with the release bars). Its databases up to the final layout equal the development build's, which passed all of
   them. The clean run also started at e0aeb56 and moved to 69516d0 after the out-of-memory stop, so no single run
   built release 1.2 from an empty `build/` at one commit.
-* The chain run plays the column one place at a time through the bench's one instance, since the sign-off takes the
-  design once; an instance takes nothing else from its neighbours, but eight instances side by side were not
-  simulated, and the shared bus of such a column was not exercised.
+* The column bench (`make column`) checks the chain timing, the forwarding and the tags of a real column, but not
+  the tap values against the specification's formula (the sign-off bench's `chain` run does that one place at a
+  time). It plays one reset, one programming and the same symbol edges at every place, and no place is reset or
+  loses `ACT_EN` during the strobes. On release 1.1's RTL it fails on ASAP7 only, since a two-high IHP column kept
+  within its time there too (`tests/column/README`).
 * No bench run clears `ACT_EN` with two activations pending; the review's simulation did (sixth review table, row 56).
 * The AHB-Lite slave is stated for `hclk` up to the frequency of `clk`. With `hclk` 2 to 4 times faster than
   `clk`, a simulation outside the bench showed a short `hresetn` pulse during a compute access letting the abandoned
@@ -184,6 +187,7 @@ Python 3 and the asap7 and ihp-sg13g2 kits (`$PDK_ROOT`).
 | `make views` | the hand-off views in `build/KIT/views/`: GDS, LEF (with antenna figures on IHP), netlist, constraints of each mode, SPEF for the slow, typical and fast corners, and Liberty (with an early twin for hold) for each corner in modes `func` and `shift` |
 | `make handoff` | the hand-off package of each product in `build/handoff/glendive_KIT/`, with `MANIFEST.txt` naming the commit |
 | `make signoff` | each product's layout and hand-off package, then the whole `signoff run`, the idle power and the project's own checks (`make own-checks`); exits 0 only when every one passes; `RELEASE=1` applies the release bars |
+| `make column` | an eight-high ASAP7 column and a two-high IHP column of real instances in RTL simulation, strobes 64 cycles apart, every report checked at every place and at the tail (`tests/column/README`; part of `make ci`) |
 | `make power-cases` | the own idle-power check in three more cases on the final layout: `hclk` held low, `ACT_EN` high with a strobe every 64 cycles, and the last instance of a full column (not part of `make signoff`) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's tests, and the vector cases in `tests/cases/` |
 
