@@ -7,15 +7,15 @@ glendive_asap7,core_area_um2,10786.3
 glendive_asap7,die_area_um2,11268
 glendive_asap7,excepted_endpoints,334
 glendive_asap7,exceptions,16
-glendive_asap7,hold_slack_ns,0.005716
+glendive_asap7,hold_slack_ns,0.005349
 glendive_asap7,max_delays_ns,8.25
 glendive_asap7,period_ns,1
-glendive_asap7,power_mw,19.6551
-glendive_asap7,setup_slack_ns,0.019252
+glendive_asap7,power_mw,19.6478
+glendive_asap7,setup_slack_ns,0.017298
 glendive_asap7,synth_cells,50356
 glendive_asap7,throughput_mbaud,250
 glendive_asap7,timed_endpoints,22325
-glendive_asap7,wire_length_um,218422
+glendive_asap7,wire_length_um,218454
 glendive_ihp,bench_idle_from_ns,16403
 glendive_ihp,bench_idle_to_ns,46523
 glendive_ihp,bench_symbol_cycles,4
