@@ -34,7 +34,7 @@ module column_tb;
   localparam int FIRST_TAG = 2;
   localparam int LAST_TAG = STROBES + 1;
   localparam int EDGES = 32768;
-  localparam int SLOTS = 32;
+  localparam int SLOTS = 64;
   localparam int CHECK_FROM = 2 * HIGH + 8;
 
   localparam logic [11:0] ID = 12'h000;
@@ -46,6 +46,9 @@ module column_tb;
   localparam logic [11:0] REPORT_TAG = 12'h024;
   localparam logic [11:0] SHADOW = 12'h100;
   localparam logic [11:0] REPORT = 12'h400;
+  localparam logic [31:0] ACT_EN_BIT = 32'h4;
+
+  string test = "column";
 
   // The verdict must be the last line, and $stop and $fatal print after it
   import "DPI-C" function void exit(input int status);
@@ -198,10 +201,15 @@ module column_tb;
   end
 
   // Bus transfers, one at a time
+  // A write commits, and a read samples, at one compute edge from access_from + 1 to access_to.
+  int access_from = 0;
+  int access_to = 0;
+
   task automatic ahb(input int where, input bit write, input logic [11:0] address, input logic [31:0] wdata,
                      output logic [31:0] rdata, output bit refused);
     int waits;
     @(negedge hclk);
+    access_from = edge_number;
     hsel = '0;
     hsel[where] = 1'b1;
     haddr = address;
@@ -221,6 +229,7 @@ module column_tb;
     end
     rdata = hrdata[where];
     refused = hresp[where];
+    access_to = edge_number;
     if (!hreadyout[where]) begin
       fail($sformatf("place %0d: access to 0x%03x still waiting after %0d hclk cycles", where, address, waits));
       refused = 1'b1;
@@ -251,10 +260,26 @@ module column_tb;
       fail($sformatf("place %0d: %s reads 0x%08x, expected 0x%08x", where, name, value, expected));
   endtask
 
-  // Programming of one place
-  logic [31:0] ctrl_value [HIGH];
+  // CTRL writes, kept for the ACT_EN that each strobe finds
+  typedef struct packed {
+    int from;
+    int to;
+    bit enabled;
+  } ctrl_write_t;
 
-  task automatic program_place(input int k);
+  logic [31:0] ctrl_value [HIGH];
+  ctrl_write_t ctrl_writes [HIGH][$];
+
+  task automatic write_ctrl(input int k, input logic [31:0] value);
+    write_register(k, CTRL, value);
+    ctrl_writes[k].push_back('{access_from, access_to, value[2]});
+    ctrl_value[k] = value;
+  endtask
+
+  // Programming of one place
+  int place_delay [HIGH];
+
+  task automatic program_place(input int k, input int delay);
     logic [31:0] value;
     int polls;
     logic [2:0] qam_order;
@@ -269,7 +294,8 @@ module column_tb;
     if (!value[0]) fail($sformatf("place %0d: BRIDGE.READY still low after %0d reads", k, polls));
 
     write_register(k, CHAIN_POS, 32'(k));
-    write_register(k, ACT_DELAY, 32'(HIGH - 1 - k));
+    write_register(k, ACT_DELAY, 32'(delay));
+    place_delay[k] = delay;
 
     // Taps 0 and 1 of both branches, so that every place's symbols and taps differ once they are active
     for (int branch = 0; branch < 2; branch++)
@@ -280,20 +306,26 @@ module column_tb;
 
     qam_order = 3'(2 + k % 3);
     pc_step = 4'(2 + k % 2);
-    ctrl_value[k] = {16'd0, pc_step, 4'd0, 1'b0, qam_order, 1'b0, 1'b1, 1'b1, 1'b0};
-    write_register(k, CTRL, ctrl_value[k]);
+    write_ctrl(k, {16'd0, pc_step, 4'd0, 1'b0, qam_order, 1'b0, 1'b1, 1'b1, 1'b0});
 
     expect_register(k, CTRL, ctrl_value[k], "CTRL");
-    expect_register(k, ACT_DELAY, 32'(HIGH - 1 - k), "ACT_DELAY");
+    expect_register(k, ACT_DELAY, 32'(delay), "ACT_DELAY");
     expect_register(k, CHAIN_POS, 32'(k), "CHAIN_POS");
   endtask
 
   // Reference of the specification
+  localparam byte NO_STROBE = 0;
+  localparam byte STROBE_TAKEN = 1;
+  localparam byte STROBE_QUEUE_FULL = 2;
+  localparam byte STROBE_DISABLED = 3;
+
   bit accepted [EDGES];
   int activation_edge [HIGH][SLOTS+1];
   int due_edge [HIGH][SLOTS+1];
   int activation_total [HIGH];
-  int first_strobe;
+  byte strobe_outcome [HIGH][EDGES];
+  byte pending_after [HIGH][EDGES];
+  int drop_edges [HIGH][$];
 
   function automatic bit in_symbol_slot(int t);
     for (int s = t - 4; s <= t - 2; s++)
@@ -310,10 +342,25 @@ module column_tb;
     end
   endfunction
 
+  // A strobe sampled while a CTRL write may be committing finds no defined ACT_EN, which fails the bench
+  function automatic bit act_enabled(int k, int t);
+    bit enabled = 1'b0;
+    foreach (ctrl_writes[k][i]) begin
+      if (t > ctrl_writes[k][i].to) begin
+        enabled = ctrl_writes[k][i].enabled;
+      end else begin
+        if (t >= ctrl_writes[k][i].from + 2)
+          fail($sformatf("bench: place %0d samples a strobe at edge %0d while its CTRL write may commit (edges %0d to %0d)",
+                         k, t, ctrl_writes[k][i].from + 1, ctrl_writes[k][i].to));
+        break;
+      end
+    end
+    return enabled;
+  endfunction
+
   function automatic void place_activations(int k);
     int pending [$];
     int previous = -100;
-    int delay = HIGH - 1 - k;
     activation_total[k] = 0;
     for (int t = CHECK_FROM; t <= recorded_to; t++) begin
       if (pending.size() > 0 && t >= pending[0] && t > previous && !in_symbol_slot(t)) begin
@@ -325,7 +372,19 @@ module column_tb;
         end
         void'(pending.pop_front());
       end
-      if (strobe_sampled[k][t] && pending.size() < 2) pending.push_back(t + 1 + delay);
+
+      strobe_outcome[k][t] = NO_STROBE;
+      if (strobe_sampled[k][t]) begin
+        if (!act_enabled(k, t)) begin
+          strobe_outcome[k][t] = STROBE_DISABLED;
+        end else if (pending.size() == 2) begin
+          strobe_outcome[k][t] = STROBE_QUEUE_FULL;
+        end else begin
+          strobe_outcome[k][t] = STROBE_TAKEN;
+          pending.push_back(t + 1 + place_delay[k]);
+        end
+      end
+      pending_after[k][t] = byte'(pending.size());
     end
   endfunction
 
@@ -394,13 +453,16 @@ module column_tb;
     for (int k = 0; k < HIGH; k++) begin
       int forwarded = 0;
       int bad = 0;
+      int i = 0;
       for (int u = CHECK_FROM; u + 1 <= recorded_to; u++)
         if (strobe_sampled[k+1][u+1] != strobe_sampled[k][u] && first_few(bad))
           fail($sformatf("place %0d: frm_out driven at edge %0d is %0d, frm_in sampled at edge %0d was %0d", k,
                          u, strobe_sampled[k+1][u+1], u, strobe_sampled[k][u]));
-      for (int i = 0; i < STROBES; i++)
-        if (!strobe_sampled[k][first_strobe + SPACING * i + k])
-          fail($sformatf("place %0d: strobe %0d not sampled at edge %0d", k, i, first_strobe + SPACING * i + k));
+      for (int u = 0; u + k <= recorded_to; u++) begin
+        if (!strobe_at[u]) continue;
+        if (!strobe_sampled[k][u + k]) fail($sformatf("place %0d: strobe %0d not sampled at edge %0d", k, i, u + k));
+        i++;
+      end
       if (k == 0) continue;
       bad = 0;
       for (int u = CHECK_FROM; u + 2 <= recorded_to; u++) begin
@@ -435,7 +497,8 @@ module column_tb;
         count = next;
         next++;
         if (leaving) begin
-          if (first_few(bad))
+          if (test == "queue") drop_edges[k].push_back(t);
+          else if (first_few(bad))
             fail($sformatf("place %0d: activation %0d at edge %0d comes while the report with tag %0d is leaving (%0d of %0d transfers sent), so its report is dropped",
                            k, count, t, tag, sent, REPORT_LENGTH));
         end else begin
@@ -526,6 +589,7 @@ module column_tb;
 
     for (int p = 0; p < HIGH; p++) begin
       string tags = "";
+      string sent = "";
       bit in_order = report_count[TAIL][p] == LAST_TAG - FIRST_TAG + 1;
       if (report_open[TAIL][p])
         fail($sformatf("tail, position %0d: report with tag %0d not whole at the end of the run", p,
@@ -534,8 +598,18 @@ module column_tb;
         tags = {tags, $sformatf(" %0d", reports[TAIL][p][i].tag)};
         if (reports[TAIL][p][i].tag != FIRST_TAG + i) in_order = 1'b0;
       end
-      if (!in_order)
+
+      // The queue run drops reports, so the tail must carry the place's own reports in their order
+      if (test == "queue") begin
+        in_order = report_count[TAIL][p] == report_count[OWN][p];
+        for (int i = 0; i < report_count[OWN][p]; i++) begin
+          sent = {sent, $sformatf(" %0d", reports[OWN][p][i].tag)};
+          if (i < report_count[TAIL][p] && reports[TAIL][p][i].tag != reports[OWN][p][i].tag) in_order = 1'b0;
+        end
+        if (!in_order) fail($sformatf("tail, position %0d: tags%s instead of%s", p, tags, sent));
+      end else if (!in_order) begin
         fail($sformatf("tail, position %0d: tags%s instead of %0d to %0d", p, tags, FIRST_TAG, LAST_TAG));
+      end
 
       for (int i = 0; i < report_count[TAIL][p]; i++) begin
         report_t r = reports[TAIL][p][i];
@@ -560,7 +634,10 @@ module column_tb;
     if (value[31:16] != 16'(STROBES) || value[1] || value[0] || value[2])
       fail($sformatf("place %0d: STATUS 0x%08x, ACT_COUNT %0d RPT_OVERRUN %0d RX_OVERRUN %0d ACT_PENDING %0d, expected ACT_COUNT %0d and the flags 0",
                      k, value, value[31:16], value[1], value[0], value[2], STROBES));
+    check_report_registers(k);
+  endtask
 
+  task automatic check_report_registers(input int k);
     if (report_count[TAIL][k] == 0) begin
       fail($sformatf("place %0d: no report received to compare REPORT_TAG and REPORT with", k));
     end else begin
@@ -594,39 +671,45 @@ module column_tb;
     if (k == 0) $display("place 0: %0d symbols out", outputs);
   endfunction
 
-  // Run
-  initial begin
-    int seed = 1;
+  // Nothing may move on the chain during the reads at the end
+  function automatic void check_quiet(int end_edge);
+    for (int u = end_edge; u <= recorded_to; u++)
+      for (int j = 1; j <= HIGH; j++)
+        if (sampled[j][u].valid || strobe_sampled[j][u]) begin
+          fail($sformatf("net into %s carries a transfer or strobe at edge %0d after the run",
+                         j == HIGH ? "the collector" : $sformatf("place %0d", j), u));
+          return;
+        end
+  endfunction
+
+  // Symbols 4 to 7 edges apart on the same edges at every place
+  int next_offer = 0;
+
+  function automatic void offer_symbols(int from, int to);
+    if (next_offer < from) next_offer = from;
+    while (next_offer <= to) begin
+      offer_at[next_offer] = 1'b1;
+      next_offer += 4 + int'(random_bits() % 4);
+    end
+  endfunction
+
+  // Column run
+  task automatic run_column();
     int run_start;
+    int first_strobe;
     int last_offer;
     int end_edge;
-    int offer;
     string deferrals;
 
-    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
-    $display("column of %0d, TAPS %0d, %0d-bit chain, %0d transfers a report, seed %0d", HIGH, TAPS, CHAIN_BITS,
-             REPORT_LENGTH, seed);
+    for (int k = 0; k < HIGH; k++) program_place(k, HIGH - 1 - k);
 
-    // rst_n must stay low for 16 clk and 6 hclk periods
-    repeat (8) @(negedge hclk);
-    hresetn = 1'b1;
-    #(16.0 * clk_ns);
-    @(negedge clk);
-    rst_n = 1'b1;
-
-    for (int k = 0; k < HIGH; k++) program_place(k);
-
-    // Symbols 4 to 7 edges apart on the same edges at every place, then the strobes
+    // Symbols, then the strobes
     run_start = edge_number + 16;
     first_strobe = run_start + SPACING;
     for (int i = 0; i < STROBES; i++) strobe_at[first_strobe + SPACING * i] = 1'b1;
     last_offer = first_strobe + SPACING * (STROBES - 1) + 120;
     end_edge = last_offer + 100;
-    offer = run_start;
-    while (offer <= last_offer) begin
-      offer_at[offer] = 1'b1;
-      offer += 4 + int'(random_bits() % 4);
-    end
+    offer_symbols(run_start, last_offer);
     $display("symbols from edge %0d to %0d, strobes at the head from edge %0d every %0d", run_start, last_offer,
              first_strobe, SPACING);
 
@@ -655,15 +738,270 @@ module column_tb;
     for (int k = 0; k < HIGH; k++) check_symbols(k);
 
     for (int k = 0; k < HIGH; k++) check_registers(k);
+    check_quiet(end_edge);
+  endtask
 
-    // Nothing may move on the chain during the reads at the end
-    for (int u = end_edge; u <= recorded_to; u++)
-      for (int j = 1; j <= HIGH; j++)
-        if (sampled[j][u].valid || strobe_sampled[j][u]) begin
-          fail($sformatf("net into %s carries a transfer or strobe at edge %0d after the run",
-                         j == HIGH ? "the collector" : $sformatf("place %0d", j), u));
+  // Queue run
+  localparam int QUEUE_DELAY = 63;
+  localparam int HELD = 3;
+
+  // Edges from a head strobe until every place's activations are over, and until their reports have left
+  localparam int PAST_ACTIVATIONS = QUEUE_DELAY + HIGH + 9;
+  localparam int DRAIN = QUEUE_DELAY + HIGH + 81;
+
+  typedef struct packed {
+    int from;
+    int to;
+  } access_window_t;
+
+  typedef struct {
+    int place;
+    int from;
+    int to;
+    logic [31:0] value;
+    string step;
+  } status_read_t;
+
+  typedef struct {
+    int place;
+    int from;
+    int to;
+    string step;
+  } held_write_t;
+
+  typedef struct {
+    int place;
+    int at;
+    byte outcome;
+    string step;
+  } strobe_plan_t;
+
+  status_read_t status_reads [$];
+  held_write_t held_writes [$];
+  strobe_plan_t strobe_plans [$];
+  access_window_t overrun_clears [HIGH][$];
+
+  function automatic string outcome_name(byte outcome);
+    case (outcome)
+      STROBE_TAKEN: return "taken";
+      STROBE_QUEUE_FULL: return "ignored with two pending";
+      STROBE_DISABLED: return "ignored with ACT_EN low";
+      default: return "not sampled";
+    endcase
+  endfunction
+
+  task automatic read_status(input int k, input string step);
+    logic [31:0] value;
+    read_register(k, STATUS, value);
+    status_reads.push_back('{k, access_from, access_to, value, step});
+  endtask
+
+  // The write just made must commit while two activations are pending
+  function automatic void hold_write(int k, string step);
+    held_writes.push_back('{k, access_from, access_to, step});
+  endfunction
+
+  function automatic void plan_strobe(int k, int at, byte outcome, string step);
+    strobe_plans.push_back('{k, at, outcome, step});
+  endfunction
+
+  task automatic clear_overrun(input int k);
+    write_register(k, STATUS, 32'h2);
+    overrun_clears[k].push_back('{access_from, access_to});
+  endtask
+
+  function automatic logic [31:0] status_before(int k, int s);
+    int count = 0;
+    int cleared = -1;
+    bit overrun = 1'b0;
+    for (int i = 1; i <= activation_total[k] && i <= SLOTS; i++)
+      if (activation_edge[k][i] < s) count++;
+    foreach (overrun_clears[k][i])
+      if (overrun_clears[k][i].to < s) cleared = overrun_clears[k][i].to;
+    foreach (drop_edges[k][i])
+      if (drop_edges[k][i] > cleared && drop_edges[k][i] < s) overrun = 1'b1;
+    return {16'(count), 13'd0, pending_after[k][s-1] != 0, overrun, 1'b0};
+  endfunction
+
+  function automatic string status_fields(logic [31:0] value);
+    return $sformatf("ACT_COUNT %0d, ACT_PENDING %0d, RPT_OVERRUN %0d, RX_OVERRUN %0d", value[31:16], value[2],
+                     value[1], value[0]);
+  endfunction
+
+  // Each STATUS read against every edge at which it may have sampled
+  function automatic void check_status_reads();
+    int pending_reads = 0;
+    foreach (status_reads[i]) begin
+      status_read_t r = status_reads[i];
+      logic [31:0] expected = status_before(r.place, r.from + 1);
+      bit settled = 1'b1;
+      for (int s = r.from + 2; s <= r.to; s++)
+        if (status_before(r.place, s) != expected) settled = 1'b0;
+      if (!settled)
+        fail($sformatf("bench: place %0d: STATUS read %s may sample from edge %0d to %0d, across a change", r.place,
+                       r.step, r.from + 1, r.to));
+      else if (r.value != expected)
+        fail($sformatf("place %0d: STATUS read %s (edges %0d to %0d) shows %s, expected %s", r.place, r.step,
+                       r.from + 1, r.to, status_fields(r.value), status_fields(expected)));
+      if (expected[2]) pending_reads++;
+    end
+    $display("%0d STATUS reads checked, %0d of them with activations pending", status_reads.size(), pending_reads);
+  endfunction
+
+  // The scenario must have come about as planned, or the run proves nothing
+  function automatic void check_plans();
+    foreach (held_writes[i]) begin
+      held_write_t w = held_writes[i];
+      int first = w.from;
+      int last = w.from;
+      while (first > 0 && pending_after[w.place][first-1] == 2) first--;
+      while (last < recorded_to && pending_after[w.place][last+1] == 2) last++;
+      for (int t = w.from; t <= w.to; t++)
+        if (pending_after[w.place][t] != 2) begin
+          fail($sformatf("bench: place %0d: %s may commit from edge %0d to %0d, but %0d activations are pending after edge %0d",
+                         w.place, w.step, w.from + 1, w.to, pending_after[w.place][t], t));
           break;
         end
+      $display("place %0d: %s commits within edges %0d to %0d, two pending after edges %0d to %0d", w.place, w.step,
+               w.from + 1, w.to, first, last);
+    end
+    for (int k = 0; k < HIGH; k++)
+      foreach (overrun_clears[k][i])
+        foreach (drop_edges[k][j])
+          if (drop_edges[k][j] > overrun_clears[k][i].from && drop_edges[k][j] <= overrun_clears[k][i].to)
+            fail($sformatf("bench: place %0d: report dropped at edge %0d while RPT_OVERRUN is being cleared", k,
+                           drop_edges[k][j]));
+    foreach (strobe_plans[i]) begin
+      strobe_plan_t p = strobe_plans[i];
+      if (strobe_outcome[p.place][p.at] != p.outcome)
+        fail($sformatf("bench: place %0d: %s at edge %0d is %s, planned %s", p.place, p.step, p.at,
+                       outcome_name(strobe_outcome[p.place][p.at]), outcome_name(p.outcome)));
+    end
+  endfunction
+
+  function automatic void summarize_place(int k);
+    int outcomes [4] = '{0, 0, 0, 0};
+    int at_first_slot = 0;
+    for (int t = CHECK_FROM; t <= recorded_to; t++) outcomes[strobe_outcome[k][t]]++;
+    for (int i = 0; i < report_count[OWN][k]; i++) begin
+      int tag = reports[OWN][k][i].tag;
+      if (tag >= 2 && tag - 1 <= activation_total[k] && tag - 1 <= SLOTS
+          && sampled[k+1][activation_edge[k][tag-1] + 2].valid && sampled[k+1][activation_edge[k][tag-1] + 2].first
+          && sampled[k+1][activation_edge[k][tag-1] + 2].pos == 4'(k))
+        at_first_slot++;
+    end
+    if (activation_total[k] != outcomes[STROBE_TAKEN])
+      fail($sformatf("bench: place %0d: %0d strobes taken but %0d activations worked out", k, outcomes[STROBE_TAKEN],
+                     activation_total[k]));
+    $display("place %0d: strobes %0d taken, %0d ignored with two pending, %0d ignored with ACT_EN low, so %0d activations and %0d reports dropped",
+             k, outcomes[STROBE_TAKEN], outcomes[STROBE_QUEUE_FULL], outcomes[STROBE_DISABLED], activation_total[k],
+             drop_edges[k].size());
+    $display("place %0d: %0d reports driven, %0d of them from A + 1", k, report_count[OWN][k], at_first_slot);
+  endfunction
+
+  // One place under test. The head strobe is held high for three edges, which counts as three strobes, so the
+  // place takes two and finds the third with two pending. The second activation comes while the first one's
+  // report is leaving, so its report is dropped.
+  task automatic queue_round(input int k, input bit set_again);
+    logic [31:0] enabled = ctrl_value[k] | ACT_EN_BIT;
+    logic [31:0] disabled = ctrl_value[k] & ~ACT_EN_BIT;
+    int head;
+    int pulse;
+
+    // RPT_OVERRUN cleared, so that the dropped report of the second activation shows
+    clear_overrun(k);
+    offer_symbols(edge_number + 2, edge_number + 3 * DRAIN);
+    head = edge_number + 4;
+    for (int i = 0; i < HELD; i++) strobe_at[head + i] = 1'b1;
+    plan_strobe(k, head + k, STROBE_TAKEN, "held strobe, first edge");
+    plan_strobe(k, head + k + 1, STROBE_TAKEN, "held strobe, second edge");
+    plan_strobe(k, head + k + 2, STROBE_QUEUE_FULL, "held strobe, third edge");
+
+    // ACT_EN cleared while two are pending
+    wait (edge_number >= head + k + HELD);
+    write_ctrl(k, disabled);
+    hold_write(k, "the write that clears ACT_EN");
+    if (set_again) begin
+      write_ctrl(k, enabled);
+      hold_write(k, "the write that sets ACT_EN again");
+    end else begin
+      read_status(k, "with two pending and ACT_EN low");
+    end
+
+    // A strobe before the first activation
+    pulse = edge_number + 2;
+    if (pulse >= head + QUEUE_DELAY)
+      fail($sformatf("bench: place %0d: the bus took until edge %0d, past the first activation", k, pulse + k));
+    strobe_at[pulse] = 1'b1;
+    plan_strobe(k, pulse + k, set_again ? STROBE_QUEUE_FULL : STROBE_DISABLED, "strobe after the writes");
+
+    // Both activations over, then one more strobe
+    wait (edge_number >= head + PAST_ACTIVATIONS);
+    read_status(k, "after both activations");
+    pulse = edge_number + 2;
+    strobe_at[pulse] = 1'b1;
+    plan_strobe(k, pulse + k, set_again ? STROBE_TAKEN : STROBE_DISABLED, "strobe after both activations");
+    if (set_again) begin
+      wait (edge_number >= pulse + k + 8);
+      read_status(k, "with one pending");
+    end
+    wait (edge_number >= pulse + PAST_ACTIVATIONS);
+    read_status(k, "after the last strobe");
+    expect_register(k, CTRL, ctrl_value[k], "CTRL");
+
+    wait (edge_number >= pulse + DRAIN);
+  endtask
+
+  task automatic run_queue();
+    int end_edge;
+
+    for (int k = 0; k < HIGH; k++) program_place(k, QUEUE_DELAY);
+    $display("queue run: ACT_DELAY %0d at every place, head strobe held for %0d edges", QUEUE_DELAY, HELD);
+
+    // ACT_EN cleared for good, then cleared and set again
+    for (int k = 0; k < HIGH; k++) queue_round(k, 1'b0);
+    for (int k = 0; k < HIGH; k++) write_ctrl(k, ctrl_value[k] | ACT_EN_BIT);
+    for (int k = 0; k < HIGH; k++) queue_round(k, 1'b1);
+
+    end_edge = edge_number;
+    for (int k = 0; k < HIGH; k++) read_status(k, "at the end");
+
+    accept_symbols();
+    for (int k = 0; k < HIGH; k++) place_activations(k);
+    check_nets();
+    for (int k = 0; k < HIGH; k++) check_own(k);
+    check_tail();
+    for (int k = 0; k < HIGH; k++) check_symbols(k);
+    check_plans();
+    check_status_reads();
+    for (int k = 0; k < HIGH; k++) summarize_place(k);
+
+    for (int k = 0; k < HIGH; k++) begin
+      check_report_registers(k);
+      expect_register(k, CTRL, ctrl_value[k], "CTRL");
+    end
+    check_quiet(end_edge);
+  endtask
+
+  // Run
+  initial begin
+    int seed = 1;
+
+    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    void'($value$plusargs("test=%s", test));
+    $display("column of %0d, TAPS %0d, %0d-bit chain, %0d transfers a report, seed %0d", HIGH, TAPS, CHAIN_BITS,
+             REPORT_LENGTH, seed);
+
+    // rst_n must stay low for 16 clk and 6 hclk periods
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+    #(16.0 * clk_ns);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    if (test == "column") run_column();
+    else if (test == "queue") run_queue();
+    else fail($sformatf("bench: no run named %s", test));
 
     $display("%0d edges simulated", recorded_to);
     finish_run();

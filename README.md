@@ -109,7 +109,10 @@ Closed:
   strobe, with and without symbols (bench runs `chain` and `activation`, both failing on release 1.1's RTL). The
   column bench plays the same column with every instance at once, chained and on one bus, and fails on release
   1.1's ASAP7 RTL (36 of 96 reports dropped). The smallest margin on ASAP7 is 5 edges between the last transfer of
-  the column's last instance and the next activation in both benches, as the specification derives.
+  the column's last instance and the next activation in both benches, as the specification derives. The column
+  bench's queue run holds a strobe for three edges with `ACT_DELAY` 63, so that every instance has two activations
+  pending, and clears `ACT_EN` (and sets it again) while they wait: both take place and count, and strobes that find
+  two pending or `ACT_EN` low are ignored. It fails on a planted fault that clears the queue with `ACT_EN`.
 * `make signoff` exits 0 only when every level and check passes; the release run's exit status is in its record.
 * Idle power is cut by gating the registers that hold still in idle (release 1.1, `runs/idle_gating.rst`). The
   sign-off idle run of release 1.2 reads 1.292 mW on ASAP7 (6.57% of the workload) and 5.45 mW on IHP (8.19%).
@@ -137,10 +140,10 @@ Open:
   built release 1.2 from an empty `build/` at one commit.
 * The column bench (`make column`) checks the chain timing, the forwarding and the tags of a real column, but not
   the tap values against the specification's formula (the sign-off bench's `chain` run does that one place at a
-  time). It plays one reset, one programming and the same symbol edges at every place, and no place is reset or
-  loses `ACT_EN` during the strobes. On release 1.1's RTL it fails on ASAP7 only, since a two-high IHP column kept
-  within its time there too (`tests/column/README`).
-* No bench run clears `ACT_EN` with two activations pending; the review's simulation did (sixth review table, row 56).
+  time). It plays one reset and the same symbol edges at every place, no place is reset during the strobes, and
+  the second of two pending activations is seen only through `ACT_COUNT` and `RPT_OVERRUN`, since its report is
+  always dropped. On release 1.1's RTL its column run fails on ASAP7 only, since a two-high IHP column kept within
+  its time there too, and its queue run fails on both (`tests/column/README`).
 * The AHB-Lite slave is stated for `hclk` up to the frequency of `clk`. With `hclk` 2 to 4 times faster than
   `clk`, a simulation outside the bench showed a short `hresetn` pulse during a compute access letting the abandoned
   access's acknowledge end the next transfer (a read returned another register's value). Neither product runs
