@@ -478,7 +478,8 @@ was worked by hand only.
        transfer by ``A + 56`` and the next activation comes at ``A + 61`` at the earliest.
      - bench run ``chain``: a full column of each product at strobes 64 cycles apart, played one place at a time
        through the one instance that the sign-off allows, every report checked whole, in order and before the
-       activation that its tag names. Fails on release 1.1's RTL
+       activation that its tag names. Fails on release 1.1's RTL. Column bench (``make column``): the same column
+       of real instances, chained and on one bus. Fails on release 1.1's ASAP7 RTL
    * - 55
      - ``ACT_DELAY`` 63 and strobes 64 cycles apart. The activation of the strobe at ``f`` comes at ``f + 64``, and
        the strobe sampled at that edge found it still pending and was ignored, so ``ACT_COUNT`` advanced 4 for 8
@@ -494,7 +495,8 @@ was worked by hand only.
      - low (text)
      - The specification (*Activation*) and *Glendive interface* (*Where requests meet*) now say so.
      - reviewer's simulation (1,063 such activations, the RTL agreeing with the reviewer's model); bench run ``ahb``
-       clears ``ACT_EN`` with one activation pending, no bench run with two
+       clears ``ACT_EN`` with one activation pending; the column bench's queue run clears it with two pending at
+       every place, and sets it again. Fails on a planted fault that clears the queue with ``ACT_EN``
    * - 57
      - The specification's *RTL freeze* list had no entry for this change.
      - text
