@@ -595,13 +595,33 @@ later run with it.
      - ``release_1_2.rst``
    * - release 1.2, clean checkout of e0aeb56 then 69516d0, ``make -j2 signoff RELEASE=1``
      - asap7
-     - GDS, SIGNOFF PASS (release); idle run and own checks unfinished at the commit
+     - GDS, SIGNOFF PASS (release); stopped during the idle run and own checks, no exit status
      - +17.3 ps
-     - 
-     - 
+     - 0
+     - +5.3 ps
      - 0
      - 0
-     - 
+     - 6,653 um2
+     - ``release_1_2.rst``
+   * - release 1.2, clean checkout of 84cdc07, ``make -j2 signoff RELEASE=1`` (exit 0)
+     - ihp
+     - GDS, SIGNOFF PASS (release), idle goals and own checks passed
+     - +0.234 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 642,996 um2
+     - ``release_1_2.rst``
+   * - release 1.2, clean checkout of 84cdc07, ``make -j2 signoff RELEASE=1`` (exit 0)
+     - asap7
+     - GDS, SIGNOFF PASS (release), idle goals and own checks passed
+     - +17.3 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 6,653 um2
      - ``release_1_2.rst``
 
 Pictures of the placed levels, with the eight largest units coloured (FFE branches, banks, LMS,

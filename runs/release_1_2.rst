@@ -59,8 +59,8 @@ detailed route), routed ASAP7, ran both levels' ECO stage again and went on to G
 whole ``signoff run --release`` of each level, the idle runs and the own checks.
 
 The ASAP7 half of that run then built its views and hand-off package and reached SIGNOFF PASS with the release bars
-(28 groups, the lock and the record compared); its idle run and own checks were still running when this record was
-written, so the run has no exit status here. Its ECO and final
+(28 groups, the lock and the record compared). The run was stopped while its ASAP7 idle run and own checks were
+still running, so it has no exit status. Its ECO and final
 databases are byte for byte those of the development build below, which was signed off in full.
 
 Every stage database of the clone that was compared is byte for byte that of the development build in the project's
@@ -97,8 +97,42 @@ The idle runs are ``--only`` runs, so their verdict is PARTIAL by design; their 
 sign-off's record check compared each level with ``runs/signoff.csv`` as 69516d0 holds it: IHP's rows were still
 release 1.1's and ASAP7's came from the first layout of 75a4682, and every figure of both levels lay within 2% of
 them. The commit after the release renews IHP's rows from the ``--record`` run of the first IHP layout, which is byte
-for byte the release layout. ASAP7's rows stay those of its first layout, since no ``--record`` run was made of the
-layout with the ECO's move.
+for byte the release layout. ASAP7's rows were renewed later (d50bdc4) by a ``signoff run --record`` of the
+development build's ASAP7 release layout, with the ECO's move, which gave SIGNOFF PASS (27 groups, the record
+written rather than compared). A ``--record`` run of the IHP release layout at the same time wrote the figures
+that ``runs/signoff.csv`` already held.
+
+Clean release run, of 84cdc07
+-----------------------------
+
+The release run was then made again in one piece. The same clone was checked out at 84cdc07, whose design, flow,
+constraints, bench and sign-off configurations are those of 69516d0 (the commits between change documents, run
+records and the stimulus of ``make power-cases``), ``build/`` was pointed at a new empty folder, and::
+
+    nice make -j2 signoff RELEASE=1
+
+ran from 18:51 to 22:28 and exited with status 0. The machine ran the project's CI in another clone and two
+``signoff run --record`` runs of the development build beside it, all of which fit in memory. The run built both
+levels from synthesis to GDS, the views and the hand-off packages (``built_from.txt`` and ``MANIFEST.txt`` name
+84cdc07 without uncommitted changes), and then ran the whole sign-off with the release bars, the idle runs and every
+own check of each level, with signoff 1.6d::
+
+    SIGNOFF PASS glendive_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PARTIAL glendive_ihp_idle_ratio (not signed off): 5 passed; not run: ...
+    SIGNOFF PASS glendive_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PARTIAL glendive_asap7_idle_ratio (not signed off): 5 passed; not run: ...
+
+Every own check passed on both levels: ``check_clock``, ``check_vt`` (ASAP7 23.9% SLVT, IHP not applicable),
+``scan_shift``, ``check_power_ratio`` (IHP 7.48%), ``reset_4state``, the floorplan check, and ``check_liberty``,
+``check_stack`` and ``check_liberty_pair`` at every corner and mode.
+
+Every stage database from placement to the final layout, and the final DEF and netlist, is byte for byte that of
+the development build, on both levels. The synthesized netlists differ only in the source paths of their
+attributes, and the GDS files only in their time stamps. The figures below are therefore the clean run's too. The
+mutant draw of this run left 2 of 30 and 2 of 20 alive on IHP (the fabric-reset synchronizer, a delay-line reset
+loop's constant, the bridge's fabric-running term and the report register's reset), and 1 and 1 on ASAP7 (the
+synchronizer and the bridge's term). The IHP register gate's enable stuck at 1, which survived earlier runs of the
+same RTL, was caught here (see below). Coverage was 99.86% of lines and 98.05% of branches on both.
 
 Figures
 -------
@@ -180,7 +214,7 @@ Figures
      - 29, 19
      - 29, 19
      - 28, 19
-     - 27, 18
+     - 28, 18 (27, 18 in the run of 69516d0)
 
 The IHP die grows by 1.1% with the 37 new registers and 32 chain pins, since ``CORE_UTILIZATION`` sizes it from the
 synthesized area, while the ASAP7 die stays at the same rounded size. ASAP7's setup slack is 13 ps less than in 1.1
@@ -189,7 +223,10 @@ and still positive. Its worst paths at the slow corner run from the register fil
 and the bridge (+26 to +28 ps); none runs through frame control. Mutants are drawn afresh for each RTL. The IHP
 survivors are the register gate's enable stuck at 1 (only power can show it), the fabric-reset synchronizer, the
 bridge's fabric-running term, a delay-line reset loop's constant and the report register's reset (it loads the
-postcursor taps, which are reset on the same edges); the ASAP7 survivors are the first and third of these.
+postcursor taps, which are reset on the same edges); the ASAP7 survivors are the second and third of these. The
+register gate's enable stuck at 1 is the same mutant (number 10) in every IHP run of this RTL: it survived the run
+of 69516d0 and the ``--record`` run of d50bdc4 and was caught in the clean run of 84cdc07, so whether it is caught
+does not follow from the RTL and the bench alone, and it is counted as a survivor.
 
 The ASAP7 closure ECO's route stopped once on DRT-1231 (``u_bank0/g_group[1].active[1][35]``'s data input, net
 ``u_bank0/_0987_``, which the ECO did not touch), routed that net again and ended with 170 violations of the

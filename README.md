@@ -16,10 +16,10 @@ One SystemVerilog RTL is hardened as a stackable macro for two products:
 
 ## Release 1.2
 
-Release 1.2 is commit 69516d0. Both products reached SIGNOFF PASS with the release bars on its layouts, IHP in the
-clean-checkout release run and ASAP7 in the development build of the same commit, whose databases the release run
-reproduced byte for byte up to the final layout (see below). It mends three faults of release 1.1's frame control and
-build:
+Release 1.2 is commit 84cdc07. One `make -j2 signoff RELEASE=1` in a fresh clone at that commit, from an empty
+`build/`, built both products to GDS and their hand-off packages, gave SIGNOFF PASS with the release bars at both
+levels, passed the idle goals and every own check, and exited with status 0. Its design and flow are those of
+69516d0, where both levels were first signed off. It mends three faults of release 1.1's frame control and build:
 
 * The report chain carries 32-bit transfers, and a report is seven of them (the tag, then one postcursor tap a
   transfer), so the last of an eight-high ASAP7 column sends every report before the next activation at strobes 64
@@ -35,15 +35,12 @@ north and south edges instead of 23 and the chip floorplan must take them (`doc/
 63 at spacings of 64 to 67 cycles; both fail on release 1.1's RTL and pass on 1.2's (`tb/README`). The change was
 reviewed before layout (sixth table of `doc/design_review.rst`).
 
-The release run is recorded in `runs/release_1_2.rst`. A fresh clone checked out at e0aeb56 built both levels from an
-empty `build/` until the kernel's out-of-memory killer stopped its ASAP7 route, which shared the machine with a
-development build. Checked out at 69516d0, whose flow inputs differ only in the ECO stage's fix, `make -j2 signoff
-RELEASE=1` kept the stage databases whose inputs had not changed and built the rest. IHP reached SIGNOFF PASS with the
-release bars (29 groups, the lock and the record compared), passed its idle goals and every own check. Every ASAP7
-stage database that the release run had written when this README was written is byte for byte that of the development
-build, whose ASAP7 layout of 69516d0 reached SIGNOFF PASS with the release bars (28 groups), passed its idle goals and
-every own check. In the release run itself ASAP7 then reached SIGNOFF PASS with the release bars (28 groups, the lock and the record
-compared); its idle run and own checks had not finished at this commit.
+The release run is recorded in `runs/release_1_2.rst`, with the earlier, interrupted run of 69516d0. Its stage
+databases from placement to the final layout are byte for byte those of the development build of 69516d0.
+
+The column bench (`make column`, part of `make ci`, added after the release) plays the same column with real
+instances side by side and the activation queue with `ACT_EN` cleared while two activations are pending. It
+builds the RTL of release 1.2 unchanged.
 
 The frame count ECO (`FRAME_COUNT` on release 1.1's layouts) was deferred before its layouts were routed clean and is
 not part of release 1.2. Its patches, stages and configurations stay in the tree outside the build and CI
@@ -55,10 +52,10 @@ rebuilt from its own commit: clone the repository, check it out and run `make si
 
 ## Targets and results
 
-The figures come from the release 1.2 layouts of 69516d0 (`runs/release_1_2.rst`): IHP's from the clean-checkout
-release run, ASAP7's from the whole sign-off with the release bars of the development build, whose stage databases
-are byte for byte those of the release run. Release 1.1's are in `runs/release_1_1.rst`. Slack is at the slow corner
-with 5% derates and 3% setup uncertainty, and parasitics are extracted from the final layout.
+The figures come from the clean-checkout release run of 84cdc07 (`runs/release_1_2.rst`), whose layouts are byte
+for byte those on which release 1.2 was first signed off at 69516d0. Release 1.1's are in `runs/release_1_1.rst`.
+Slack is at the slow corner with 5% derates and 3% setup uncertainty, and parasitics are extracted from the final
+layout.
 
 | target | ASAP7 limit | ASAP7 measured | IHP limit | IHP measured |
 |---|---|---|---|---|
@@ -82,7 +79,7 @@ with 5% derates and 3% setup uncertainty, and parasitics are extracted from the 
 | cells at synthesis (planned) | 46,000 | 50,356 | 29,000 | 37,236 |
 | cell area of the final layout | | 6,653 um2 | | 642,996 um2 |
 | line and branch coverage | 90% | 99.9%, 98.0% | 90% | 99.9%, 98.0% |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 27, 18 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 19 | 26 of 30, 14 of 20 | 28, 18 (27, 18 at 69516d0) |
 
 The goals that release 1.1 set stay in the idle and whole configurations and hold for release 1.2:
 
@@ -101,8 +98,9 @@ register (74.8 ps).
 
 Closed:
 
-* Release 1.2 (69516d0) is signed off on both products (`runs/release_1_2.rst`; *Release 1.2* above says on which builds). Release 1.1 (c219c6c,
-  `runs/release_1_1.rst`) and release 1.0 (e1b77c1, `runs/release_1_0.rst`) are recorded.
+* Release 1.2 (84cdc07) is signed off on both products by one clean-checkout `make -j2 signoff RELEASE=1`, which
+  exited 0 (`runs/release_1_2.rst`). Release 1.1 (c219c6c, `runs/release_1_1.rst`) and release 1.0 (e1b77c1,
+  `runs/release_1_0.rst`) are recorded.
 * Reports and activations at every strobe spacing that the specification allows: a full column of each product
   (eight on ASAP7, two on IHP) at strobes 64 cycles apart sends every report whole, in order and before the
   activation that its tag names, and `ACT_DELAY` 56 to 63 at spacings of 64 to 67 cycles makes one activation a
@@ -113,7 +111,7 @@ Closed:
   bench's queue run holds a strobe for three edges with `ACT_DELAY` 63, so that every instance has two activations
   pending, and clears `ACT_EN` (and sets it again) while they wait: both take place and count, and strobes that find
   two pending or `ACT_EN` low are ignored. It fails on a planted fault that clears the queue with `ACT_EN`.
-* `make signoff` exits 0 only when every level and check passes; the release run's exit status is in its record.
+* `make signoff` exits 0 only when every level and check passes; the release run of 84cdc07 exited 0.
 * Idle power is cut by gating the registers that hold still in idle (release 1.1, `runs/idle_gating.rst`). The
   sign-off idle run of release 1.2 reads 1.292 mW on ASAP7 (6.57% of the workload) and 5.45 mW on IHP (8.19%).
 * Idle power in three more cases, measured by the project's own check (`make power-cases`; integration notes,
@@ -130,14 +128,11 @@ Closed:
   test pins.
 * The bench's twelve runs include the `RX_OVERRUNS` saturation, the `ACT_COUNT` wrap, the `test_mode` reset bypass
   and the idle run, each seen to fail on a planted fault in `tests/cases/bad/rtl/`.
-* `make ci` passed in a fresh clone with an empty HOME on e0aeb56 in about 20 minutes, beside two layout runs.
+* `make ci` (through `.ci/run`) passed in a fresh clone with an empty HOME on 6b5c832, the column bench included,
+  in 842 s beside the release run.
 
 Open:
 
-* The clean-checkout release run of 69516d0 did not finish its ASAP7 idle run and own checks before this commit (its
-  whole sign-off passed with the release bars). Its databases up to the final layout equal the development build's, which passed all of
-  them. The clean run also started at e0aeb56 and moved to 69516d0 after the out-of-memory stop, so no single run
-  built release 1.2 from an empty `build/` at one commit.
 * The column bench (`make column`) checks the chain timing, the forwarding and the tags of a real column, but not
   the tap values against the specification's formula (the sign-off bench's `chain` run does that one place at a
   time). It plays one reset and the same symbol edges at every place, no place is reset during the strobes, and
@@ -157,7 +152,10 @@ Open:
   the bridge's start condition stuck at 1 (redundant, since the copy it enables is loaded again before use), on IHP
   a constant of a delay-line reset loop (visible only after a reset shorter than its minimum), and on IHP the report
   register loading the postcursor taps instead of zero during a compute reset (the accumulators are reset on the same
-  edges, so the register holds zero once any legal reset is over). No test that could catch them was found.
+  edges, so the register holds zero once any legal reset is over). No test that could catch them was found. On IHP
+  the register gate's enable stuck at 1 (only power shows it) survived two sign-off runs of release 1.2's RTL and was
+  caught in the clean release run, so its outcome does not follow from the RTL and the bench; the cause was not
+  found.
 * On ASAP7 the closure ECO's incremental route stops once on a pin that it finds no access to (DRT-1231, a bank
   register's input, on a net that the ECO did not touch), routes that net again and ends with 170 spacing
   violations between clock nets with a non-default rule and the rails, which the sign-off router check (held to the
