@@ -132,7 +132,8 @@ attributes, and the GDS files only in their time stamps. The figures below are t
 mutant draw of this run left 2 of 30 and 2 of 20 alive on IHP (the fabric-reset synchronizer, a delay-line reset
 loop's constant, the bridge's fabric-running term and the report register's reset), and 1 and 1 on ASAP7 (the
 synchronizer and the bridge's term). The IHP register gate's enable stuck at 1, which survived earlier runs of the
-same RTL, was caught here (see below). Coverage was 99.86% of lines and 98.05% of branches on both.
+same RTL, was proved equivalent here (3 mutants proved equivalent against 2 in those runs) and so left out of the
+30 (see below). Coverage was 99.86% of lines and 98.05% of branches on both.
 
 Figures
 -------
@@ -225,8 +226,10 @@ survivors are the register gate's enable stuck at 1 (only power can show it), th
 bridge's fabric-running term, a delay-line reset loop's constant and the report register's reset (it loads the
 postcursor taps, which are reset on the same edges); the ASAP7 survivors are the second and third of these. The
 register gate's enable stuck at 1 is the same mutant (number 10) in every IHP run of this RTL: it survived the run
-of 69516d0 and the ``--record`` run of d50bdc4 and was caught in the clean run of 84cdc07, so whether it is caught
-does not follow from the RTL and the bench alone, and it is counted as a survivor.
+of 69516d0 and the ``--record`` run of d50bdc4, and the clean run of 84cdc07 proved it equivalent (a clock gate's
+enable held at 1 changes power only). The mutant file of each run gives the verdict, ``survived`` or
+``equivalent``, so whether the equivalence proof ends differs from run to run on the same RTL, and with it the
+IHP count.
 
 The ASAP7 closure ECO's route stopped once on DRT-1231 (``u_bank0/g_group[1].active[1][35]``'s data input, net
 ``u_bank0/_0987_``, which the ECO did not touch), routed that net again and ended with 170 violations of the

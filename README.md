@@ -153,9 +153,9 @@ Open:
   a constant of a delay-line reset loop (visible only after a reset shorter than its minimum), and on IHP the report
   register loading the postcursor taps instead of zero during a compute reset (the accumulators are reset on the same
   edges, so the register holds zero once any legal reset is over). No test that could catch them was found. On IHP
-  the register gate's enable stuck at 1 (only power shows it) survived two sign-off runs of release 1.2's RTL and was
-  caught in the clean release run, so its outcome does not follow from the RTL and the bench; the cause was not
-  found.
+  the register gate's enable stuck at 1 (only power shows it) survived two sign-off runs of release 1.2's RTL, and
+  the clean release run's equivalence check proved it equivalent and left it out of the draw of 30. So the IHP
+  count depends on whether that proof ends, which differs from run to run on the same RTL.
 * On ASAP7 the closure ECO's incremental route stops once on a pin that it finds no access to (DRT-1231, a bank
   register's input, on a net that the ECO did not touch), routes that net again and ends with 170 spacing
   violations between clock nets with a non-default rule and the rails, which the sign-off router check (held to the
